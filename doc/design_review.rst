@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and worked only from the requirements and the plan. They worked concrete cases
+through it by hand and kept only faults they could show. Every finding below
+changed the plan, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the read in T and the write in W three cycles apart in one
+       single-port half, the reduced rate depended on order. Quads to one word
+       ran at 0.5 a cycle, tiles without quad 2 at 0.6, two interleaved
+       streams at 0.8 and four at 0.57.
+     - high
+     - A reduced quad's word lives in its plane 0 or plane 1 row, chosen per
+       write by a location bit, and W writes the half that T is not reading.
+       T reads nothing when the word is in R, B or W, and the last written
+       word is a forwarding source.
+     - bank bench run +test=same_word, +test=sparse_quads, +test=streams2 and
+       +test=streams4, each printing quads_per_cycle 1.0, and the pipeline
+       model
+   * - DR-2
+     - Copying plane 0 into planes 1 to 3 before a partial quad put its last
+       write at cycle 15, and a full quad 0 followed by a partial quad 1 let
+       the copy read quad 0's value from before its blend.
+     - high
+     - Only the partial quad expands. Its word is read once, blended per
+       sample into four planes written at edges 4 to 7, and its expanded bit
+       is set.
+     - bank bench run +test=partial (hit_latency_cycles at most 7, and the
+       full-then-partial pair against the reference model), and the pipeline
+       model
+   * - DR-3
+     - An expanded tile waits in the eviction buffer for credits and misses
+       again. The store still says REDUCED or CLEAR, so one plane or none is
+       read and planes 1 to 3 are lost.
+     - high
+     - The store is updated when the bank's eviction mode is accepted. The
+       fill waits until no write-back of its tile is pending and then reads
+       the store, so its L2 read follows those writes' credits. Clear
+       supersedes pending write-backs.
+     - ordering model (fill data check), slice bench run
+       +test=writeback_remiss
+   * - DR-4
+     - Port 0 streams to tile A while port 1 waits. At zero count both present
+       A as a new tile and port order grants port 0 again, for as long as it
+       sends A.
+     - high
+     - At zero count the entry passes to the oldest waiting port, and ports
+       with the same new tile in one cycle are served round-robin.
+     - ordering model (a waiting port is never overtaken), slice bench run
+       +test=starve
+   * - DR-5
+     - After a Clear write, ``rst_n`` alone reset the core acknowledge while
+       the APB request stayed up, so the held write ran again. ``presetn``
+       alone gave the mirror case and could complete a new access with a stale
+       acknowledge.
+     - high
+     - The pclk side sees the core reset through its own synchronizer and ends
+       pending and new accesses with PSLVERR. A core that finds the request
+       already raised in its first cycle out of reset answers it with an error
+       and does not run it.
+     - slice bench run +test=core_reset (after an odd and an even number of
+       accesses) and +test=apb_reset (a read in the first pclk cycle after
+       release)
+   * - DR-6
+     - With reads and writes outstanding, ``rst_n`` reset the credit counters
+       while L2 ran on. Returns during reset were taken by logic in reset or
+       dropped, a later fill could take an old read's data, and a tile was
+       left torn.
+     - high
+     - The three L2 channels belong to the core reset on both sides. The slice
+       sends and takes nothing in reset, and on leaving reset it writes CLEAR
+       into all 16K modes with ready low.
+     - slice bench run +test=core_reset, resetting the bench's L2 model with
+       the core in mid-traffic
+   * - DR-7
+     - The kit's ``fakeram_256x64`` model ORs a write into the old word. A
+       mode update from 01 to 10 stored 11, Clear left old modes, and 8'h40
+       blended over 8'h80 read back 8'hC0.
+     - high
+     - The project writes its own model of both SRAM shapes and names it for
+       both levels.
+     - bank bench run +test=refill_expanded, slice bench run +test=flush_clear
+   * - DR-8
+     - The one-cycle blend with forwarding came to about 1,090 ps at SS, and
+       making all 16 channel blenders SLVT broke the 28% limit.
+     - high
+     - Work that does not depend on the destination moves to R, the division
+       by 255 becomes one rounded multiply, and SLVT is used only on the cells
+       left in the loop.
+     - placed timing of the bank at SS with scan, gates, OCV and uncertainty
+       (R-B-R path and SLVT share), recorded in runs/
+   * - DR-9
+     - At BLEND_PIXELS = 2 an expanded quad's last write falls at cycle 11 and
+       the expanded rate is one quad in 8 cycles. The read-to-write distance
+       turns even and the reduced rate falls to 0.4.
+     - medium
+     - The plan keeps 4. The values 2 and 3 stay legal, and the specification
+       states their latency and rates.
+     - an elaboration and bank run at BLEND_PIXELS = 2 outside CI, recorded in
+       runs/
+   * - DR-10
+     - Root, two branch levels, an ICG and a leaf buffer to registers 142 um
+       from the west-edge pin came to about 230 ps at SS with RVT clock cells,
+       against a partition budget of 200 ps.
+     - medium
+     - LVT clock buffers and gates, trunks on M5 and above, and a split of
+       280 ps top to pin, 250 ps in the partition and 65 ps margin.
+     - partition clock tree at SS and the top's arrival at each partition
+       clock pin, recorded in runs/
+   * - DR-11
+     - ``u_bank1`` to ``u_bank3`` in R0 put about 20 ``ctl_`` and ``scan_``
+       pins each on a 6 um channel that carries no signals.
+     - medium
+     - ``ctl_`` and ``scan_`` pins move to the west edge beside ``req_`` and
+       ``ret_``.
+     - floorplan check in CI (every partition pin on a side facing a strip)
+
+The protocol models later tightened two rules of the bank pipeline, which are
+listed in the Songlark-ROPC specification (Protocol models).
