@@ -1,0 +1,61 @@
+# Slice top, ropc_slice, with four copies of the hardened bank partition
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/ropc_bank/results
+
+# design and kit
+export DESIGN_NAME = ropc_slice
+export DESIGN_NICKNAME = ropc_slice
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/kit/asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/flow/ropc_slice/synth/ropc_slice.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ropc_slice.func.sdc
+export SDC_SHIFT_FILE = $(PROJECT_ROOT)/constraints/ropc_slice.shift.sdc
+
+# LVT first: taps, ties, fill and hold buffers; RVT for the flops and the port driver; SLVT where
+# synthesis or repair finds a path short of time
+export ASAP7_USE_VT = LVT RVT SLVT
+export SLVT_SHARE_MAX = 28
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(BANK_VIEWS)/ropc_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/ropc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/ropc_bank_fast.lib
+
+# floorplan
+# Twice as tall as wide. The middle column holds the four partitions (113.3 x 95.0 um) with
+# channels of 6.5 um for power and clock; the west strip holds the blend ports and ordering table,
+# the east strip the eviction and fill path with its SRAM column, the south strip the APB side.
+# Rows stop 3.24 um short of every macro above and below, so the channels get no cells.
+export DIE_AREA = 0 0 216.0 432.0
+export CORE_AREA = 2.16 2.16 213.84 429.84
+export WEST_STRIP = 30.0
+export SOUTH_STRIP = 21.6
+export BANK_CHANNEL = 6.48
+export EAST_SRAM_OFFSET = 14.0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 3.24
+export MACRO_PLACE_HALO = 2 3.24
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_top.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# pins and routing layers
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/repair_vt.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/recover_vt.tcl
+export PLACE_DENSITY = 0.65
+export SCAN_CHAIN_MAX = 500
+export SCAN_CHAINS = clk:32-55 pclk:56
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_top.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
