@@ -8,8 +8,8 @@ module ropc_slice (
   input  logic         pclk,
   input  logic         presetn,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out,
+  input  logic [56:0]  scan_in,
+  output logic [56:0]  scan_out,
 
   input  logic         blend0_valid,
   output logic         blend0_ready,
@@ -393,7 +393,7 @@ module ropc_slice (
   );
 
   // top scan chains are stitched after synthesis
-  assign scan_out[47:32] = '0;
+  assign scan_out[56:32] = '0;
 
   // eviction and fill path
   logic modes_clear;
