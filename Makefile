@@ -1,0 +1,70 @@
+# Songlark-ROPC: one render output cache slice, four bank partitions and the top
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+-include tools/sim.mk
+
+SIGNOFF ?= signoff
+BANK_PLACED_DEF = $(BANK_RESULTS)/3_place.def
+
+.PHONY: help ci model bench bench-bank bench-slice function-bank function-slice early-bank early-slice
+
+help:
+	@echo "make ci            checks that run on every landing (the test command)"
+	@echo "make bench         both testbenches through the sign-off command"
+	@echo "make place-bank    partition from RTL through global placement"
+	@echo "make place-slice   top from RTL through global placement"
+	@echo "make model         protocol models (outside CI)"
+
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model all
+
+# testbenches, coverage and mutants on the sources
+bench: bench-bank bench-slice
+
+bench-bank:
+	$(SIGNOFF) run signoff/ropc_bank.toml --only lock,design,bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/ropc_slice.toml --only lock,design,bench
+
+function-bank:
+	$(SIGNOFF) run signoff/ropc_bank.toml --only lock,design,bench,mutants
+
+function-slice:
+	$(SIGNOFF) run signoff/ropc_slice.toml --only lock,design,bench,mutants
+
+# constraints and taps before routing
+early-bank: place-bank
+	$(SIGNOFF) run signoff/ropc_bank.toml --early $(BANK_PLACED_DEF)
+
+early-slice: synth-slice
+	$(SIGNOFF) run signoff/ropc_slice.toml --early $(SLICE_SYNTH)/ropc_slice.v
+
+# SLVT share at each level, and the bank at BLEND_PIXELS = 2
+SLVT_SHARE = SLVT_INPUT=$(1) SLVT_TOP=$(2) SLVT_LEFS='$(3)' KIT_DIR=$(KIT_DIR) \
+  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/slvt_share.tcl
+
+.PHONY: slvt-bank slvt-slice slvt-bad blend-pixels2
+
+slvt-bank: place-bank
+	$(call SLVT_SHARE,$(BANK_RESULTS)/3_place.def,ropc_bank,)
+
+slvt-slice: place-slice
+	$(call SLVT_SHARE,$(SLICE_RESULTS)/3_place.def,ropc_slice,$(BANK_VIEWS)/ropc_bank.lef)
+
+# five cells, three of them SLVT; the check must fail on it
+slvt-bad:
+	@if $(call SLVT_SHARE,$(PROJECT_ROOT)/tests/cases/slvt_bad/slvt_heavy.v,slvt_heavy,); then \
+	  echo "slvt-bad: the check passed a netlist with 60% SLVT"; exit 1; \
+	else \
+	  echo "slvt-bad: the check failed on the bad case, as it must"; \
+	fi
+
+# outside CI; latency and rate misses are expected
+blend-pixels2:
+	$(PROJECT_ROOT)/scripts/blend_pixels2.sh $(PROJECT_ROOT)/build/checks/bp2
