@@ -53,7 +53,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=flush_clear",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=lines",
+      "+test=reset_corners",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -277,6 +277,16 @@ module ropc_slice_tb;
     return coverage;
   endfunction
 
+  // at least one pixel with some samples covered and some not
+  function automatic logic [15:0] partial_coverage();
+    logic [15:0] coverage;
+    int pixel;
+    coverage = random_coverage(0);
+    pixel = rand_range(0, 3);
+    coverage[4*pixel +: 4] = 4'(rand_range(1, 14));
+    return coverage;
+  endfunction
+
   function automatic quad_t make_quad(logic [13:0] tile, int quad, int state,
                                       logic [15:0] coverage, logic [127:0] color);
     /*verilator no_inline_task*/
@@ -394,6 +404,17 @@ module ropc_slice_tb;
   quad_t      port_queue [4][$];
   logic [3:0] port_hold = '0;
   int         port_gap_percent = 0;
+
+  // A gated port presents its request number gate_from and later ones only once
+  // gate_port has had gate_count requests taken.
+  int         gate_from [4] = '{-1, -1, -1, -1};
+  int         gate_port [4];
+  int         gate_count [4];
+
+  // from a core reset until the next request is taken, L2 sees neither reads nor writes
+  bit         l2_quiet = 1'b0;
+  int         since_reset_low = 1000000;
+
   int         port_accepted [4] = '{0, 0, 0, 0};
   longint     quads_total = 0;
   record_t    records [$];
@@ -408,6 +429,11 @@ module ropc_slice_tb;
     for (int i = 0; i < 8; i++) model_blend[i] = BLEND_RESET;
   end
 
+  function automatic bit port_gated(int port);
+    if (gate_from[port] < 0 || port_accepted[port] < gate_from[port]) return 1'b0;
+    return port_accepted[gate_port[port]] < gate_count[port];
+  endfunction
+
   function automatic void record_accept(int port, quad_t request);
     record_t r;
     r.request     = request;
@@ -418,6 +444,7 @@ module ropc_slice_tb;
     r.clear_color = model_clear_color;
     r.cycle       = cycle;
     records.push_back(r);
+    l2_quiet = 1'b0;
     port_accepted[port]++;
     quads_total++;
   endfunction
@@ -444,7 +471,7 @@ module ropc_slice_tb;
       end else begin
         port_data[p] <= port_queue[p][0];
         if (!(port_valid[p] && !port_ready[p])) begin
-          port_valid[p] <= !port_hold[p] && !(port_gap_percent > 0 && chance(port_gap_percent));
+          port_valid[p] <= !port_hold[p] && !port_gated(p) && !(port_gap_percent > 0 && chance(port_gap_percent));
         end
       end
     end
@@ -504,6 +531,16 @@ module ropc_slice_tb;
       end
     end
 
+    if (!rst_n) begin
+      since_reset_low = 0;
+      l2_quiet = 1'b1;
+    end else begin
+      since_reset_low++;
+    end
+    if (l2_quiet && since_reset_low >= 4 && (l2w_valid || l2r_valid)) begin
+      fail($sformatf("L2 %s after a core reset with no request taken since", l2w_valid ? "write" : "read"));
+    end
+
     // three edges of synchroniser and register delay, then silence
     if (core_reset_edges >= 4) begin
       if (port_ready != 4'b0000) fail($sformatf("blend ready %b in core reset", port_ready));
@@ -511,7 +548,7 @@ module ropc_slice_tb;
       if (l2r_valid) fail("l2r_valid in core reset");
       if (l2d_credit) fail("l2d_credit in core reset");
     end
-    if (rst_n && core_release_edges <= 256 && port_ready != 4'b0000) begin
+    if (rst_n && core_release_edges <= 256 && since_reset_low >= 3 && port_ready != 4'b0000) begin
       fail($sformatf("blend ready %b %0d cycles after core reset, inside the mode clear", port_ready, core_release_edges));
     end
     if (rst_n && (watch_ready & ~port_ready) != 4'b0000) begin
@@ -842,6 +879,71 @@ module ropc_slice_tb;
     wait_idle();
     flush_wait();
     check_image("same_tile");
+
+    // port 1 first checks its tile in every cycle around the retire of port 0's quad
+    set_blend(4, {1'b0, 4'hF, 22'd0});
+    start_epoch();
+    waiter_sweep(1'b1, 12, 300);
+    waiter_sweep(1'b0, 12, 330);
+    waiter_sweep(1'b0, 31, 360);
+    flush_wait();
+    check_image("same_tile waiter at zero count");
+
+    // Streams of one port to one tile, each started one cycle later than the last in the
+    // rotation of the free entries, so that every pick slot holds a count that is raised and
+    // lowered in the same cycle.
+    start_epoch();
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 24; i++) port_queue[0].push_back(make_quad(make_tile(440 + k, k, 0), i % 4, 0, 16'hFFFF, small_color(3)));
+      wait_ports_empty(3000);
+      wait_cycles(20 + k);
+    end
+    wait_idle();
+    flush_wait();
+    check_image("same_tile entry streams");
+  endtask
+
+  // Port 0 sends X, port 1 sends Y d cycles later, and port 0 sends Z in the cycle after
+  // Y is taken. Z was sent after Y was taken, so every tile must end as Z.
+  task automatic waiter_sweep(bit warm, int last_d, int tag_base);
+    logic [13:0] tile;
+    logic [31:0] address;
+    logic [511:0] plane;
+    quad_t z_quad [$];
+
+    if (warm) begin
+      for (int d = 0; d <= last_d; d++) begin
+        port_queue[2].push_back(make_quad(make_tile(tag_base + d, d % 8, d % 4), 0, 4, 16'hFFFF, random_color()));
+      end
+      wait_idle();
+    end
+    for (int d = 0; d <= last_d; d++) begin
+      tile = make_tile(tag_base + d, d % 8, d % 4);
+      z_quad.push_back(make_quad(tile, d % 4, 4, 16'hFFFF, random_color()));
+      @(posedge clk);
+      #(0.1 * period_ns);
+      gate_from[0] = port_accepted[0] + 1;
+      gate_port[0] = 1;
+      gate_count[0] = port_accepted[1] + 1;
+      port_queue[0].push_back(make_quad(tile, d % 4, 4, 16'hFFFF, random_color()));
+      port_queue[0].push_back(z_quad[d]);
+      wait_cycles(d);
+      #(0.1 * period_ns);
+      port_queue[1].push_back(make_quad(tile, d % 4, 4, 16'hFFFF, random_color()));
+      wait_ports_empty(2000);
+      gate_from[0] = -1;
+    end
+    wait_idle();
+    flush_wait();
+    for (int d = 0; d <= last_d; d++) begin
+      tile = z_quad[d].tile;
+      address = tile_address(tile);
+      plane = u_l2.plane_data(address);
+      if (u_l2.planes_of(address) != 1 || plane[128*(d % 4) +: 128] != z_quad[d].color) begin
+        fail($sformatf("%s tile %h with Y sent at cycle %0d: quad %0d holds %h, not Z %h", warm ? "resident" : "new",
+                       tile, d, d % 4, plane[128*(d % 4) +: 128], z_quad[d].color));
+      end
+    end
   endtask
 
   // Port 1 must be served within one drain of port 0's stream
@@ -886,7 +988,7 @@ module ropc_slice_tb;
     end
     ahead_limit = 0;
     foreach (stream[i]) begin
-      if (stream[i].cycle <= port1_cycle + 1) ahead_limit++;
+      if (stream[i].cycle <= port1_cycle) ahead_limit++;
     end
 
     // port 1 wrote 0x20 into pixel 0, every later port-0 quad adds one
@@ -925,6 +1027,7 @@ module ropc_slice_tb;
     set_blend(1, {1'b0, 4'hF, 22'd0});
     set_blend(2, blend_alpha());
     start_epoch();
+    remiss_case();
 
     // port 0 owns a tile of bank 1 set 2, port 1 a tile of bank 2 set 3
     target[0] = make_tile(5, 2, 1);
@@ -967,6 +1070,35 @@ module ropc_slice_tb;
     wait_idle();
     flush_wait();
     check_image("writeback_remiss");
+  endtask
+
+  // Tiles 0, 32, 64, 96 and 128 share bank 0 set 0. Tile 0 is expanded, pushed out
+  // with its write credits withheld, and missed again from port 1.
+  task automatic remiss_case();
+    logic [13:0] tiles [5];
+    logic [31:0] address;
+
+    for (int t = 0; t < 5; t++) tiles[t] = make_tile(t, 0, 0);
+    address = tile_address(tiles[0]);
+    for (int q = 0; q < 4; q++) port_queue[0].push_back(make_quad(tiles[0], q, 2, partial_coverage(), random_color()));
+    wait_idle();
+
+    u_l2.write_budget = 0;
+    for (int t = 1; t < 5; t++) port_queue[0].push_back(make_quad(tiles[t], t % 4, 0, 16'hFFFF, small_color(3)));
+    wait_ports_empty(5000);
+    wait_cycles(200);
+    if (u_l2.writes_pending() != 4 || u_l2.planes_of(address) != 4) begin
+      fail($sformatf("tile 0 not pushed out as four planes held in L2 (%0d planes, %0d writes waiting)",
+                     u_l2.planes_of(address), u_l2.writes_pending()));
+    end
+
+    port_queue[1].push_back(make_quad(tiles[0], 1, 0, 16'hFFFF, small_color(3)));
+    wait_ports_empty(5000);
+    wait_cycles(200);
+    if (u_l2.reads_of(address) != 0) fail($sformatf("%0d reads of tile 0 while its write-back waits for credits", u_l2.reads_of(address)));
+    u_l2.write_budget = -1;
+    wait_idle();
+    if (u_l2.reads_of(address) != 4) fail($sformatf("tile 0 filled with %0d reads, expected the four planes", u_l2.reads_of(address)));
   endtask
 
   // rst_n alone: once idle after a CLEAR, once in mid-traffic
@@ -1386,6 +1518,37 @@ module ropc_slice_tb;
     wait_idle();
     flush_wait();
     check_image("flush_clear after CLEAR");
+    store_after_clear();
+  endtask
+
+  // Each bank's last write-back before a CLEAR must stay cleared in the store while other
+  // banks write back, one bank at a time so that a bank follows itself in the store updates.
+  task automatic store_after_clear();
+    logic [13:0] earlier [4];
+    int order [4] = '{0, 2, 1, 3};
+
+    for (int b = 0; b < 4; b++) begin
+      earlier[b] = make_tile(400 + b, 6, b);
+      port_queue[b].push_back(make_quad(earlier[b], b, 2, 16'hFFFF, random_color()));
+      port_queue[b].push_back(make_quad(earlier[b], (b + 1) % 4, 0, partial_coverage(), random_color()));
+    end
+    wait_idle();
+    flush_wait();
+    clear_wait();
+    u_l2.forget_readable();
+    start_epoch();
+
+    foreach (order[i]) begin
+      for (int t = 0; t < 2; t++) begin
+        port_queue[order[i]].push_back(make_quad(make_tile(420 + t, 6 + t, order[i]), t, 0, 16'hFFFF, small_color(5)));
+      end
+      wait_idle();
+      flush_wait();
+    end
+    for (int b = 0; b < 4; b++) port_queue[b].push_back(make_quad(earlier[b], b, 0, 16'hFFFF, small_color(5)));
+    wait_idle();
+    flush_wait();
+    check_image("flush_clear store after CLEAR");
   endtask
 
   task automatic run_random();
@@ -1462,6 +1625,257 @@ module ropc_slice_tb;
     if (evictions != 32'(u_l2.wb_count)) fail($sformatf("EVICTIONS %0d, L2 saw %0d write-backs", evictions, u_l2.wb_count));
   endtask
 
+  // alpha near 128 in half of the pixels, so that s.a meets 255 - d.a
+  function automatic logic [127:0] alpha_edge_color();
+    logic [127:0] color;
+    color = random_color();
+    for (int p = 0; p < 4; p++) begin
+      if (chance(50)) color[32*p+24 +: 8] = 8'(rand_range(118, 137));
+    end
+    return color;
+  endfunction
+
+  int lru_order [9] = '{0, 1, 2, 3, 0, 4, 0, 1, 3};
+
+  // Every line of every bank, tag bits set in every way, every quad partial and then expanded.
+  // Round A takes way w for tag 1FF with bit w clear, round B finds the same tiles with
+  // the clear bit moved one way on, so each way also holds each of tag bits 0 to 3.
+  task automatic run_lines();
+    logic [13:0] tile;
+    logic [13:0] round_tiles [$];
+    logic [31:0] misses;
+    logic [31:0] hits;
+    logic [31:0] quads;
+    logic [31:0] misses_after;
+    int tag;
+
+    power_up();
+    reg_write(ADDR_SURFACE_BASE, 32'h0600_0000);
+    reg_write(ADDR_CLEAR_COLOR, 32'h8033_6699);
+    reg_write(ADDR_CONST_COLOR, 32'h7F20_C040);
+    set_blend(0, blend_cfg(1, 4'hF, 14, F_ZERO, OP_ADD, F_ONE, F_ZERO, OP_ADD));
+    set_blend(1, blend_cfg(1, 4'hF, F_ZERO, 14, OP_ADD, F_ONE, F_ZERO, OP_ADD));
+    set_blend(2, blend_cfg(1, 4'hF, 14, F_INV_SRC_ALPHA, 2, 14, F_ZERO, OP_ADD));
+    set_blend(3, blend_cfg(1, 4'hF, 14, 14, 1, F_ONE, F_ZERO, OP_ADD));
+    for (int i = 4; i < 8; i++) set_blend(i, blend_random());
+    start_epoch();
+    u_l2.read_reorder = 1'b1;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            tag = 9'h1FF ^ (9'h1 << ((way + round) % 4));
+            tile = make_tile(tag, set, b);
+            round_tiles.push_back(tile);
+            for (int q = 0; q < 4; q++) begin
+              port_queue[b].push_back(make_quad(tile, q, rand_range(0, 7), round == 0 ? partial_coverage() : 16'hFFFF,
+                                                alpha_edge_color()));
+            end
+            port_queue[b].push_back(make_quad(tile, rand_range(0, 3), rand_range(0, 7), random_coverage(30),
+                                              alpha_edge_color()));
+          end
+        end
+      end
+      wait_idle();
+
+      // four tiles a set fit the ways, so each tile misses and is filled exactly once a round
+      reg_read(ADDR_MISSES, misses);
+      reg_read(ADDR_HITS, hits);
+      reg_read(ADDR_QUADS, quads);
+      if (misses != 32'(128 * (round + 1))) fail($sformatf("MISSES %0d after lines round %0d, expected %0d", misses, round, 128 * (round + 1)));
+      if (hits + misses != quads) fail($sformatf("HITS %0d + MISSES %0d differ from QUADS %0d", hits, misses, quads));
+      foreach (round_tiles[i]) begin
+        if (u_l2.reads_of(tile_address(round_tiles[i])) != 4 * round) begin
+          fail($sformatf("tile %h read %0d times from L2 in lines round %0d, expected %0d", round_tiles[i],
+                         u_l2.reads_of(tile_address(round_tiles[i])), round, 4 * round));
+        end
+      end
+      round_tiles.delete();
+      flush_wait();
+      check_image(round == 0 ? "lines round A" : "lines round B");
+      for (int i = 4; i < 8; i++) set_blend(i, blend_random());
+    end
+
+    // pseudo-LRU in set 7 of every bank: ways 0 to 3 in order, way 0 again, then a fifth
+    // tile takes way 2, so ways 0, 1 and 3 still hit
+    reg_read(ADDR_MISSES, misses);
+    for (int b = 0; b < 4; b++) begin
+      foreach (lru_order[i]) begin
+        port_queue[b].push_back(make_quad(make_tile(9'h0A0 + lru_order[i], 7, b), i % 4, 4, 16'hFFFF, random_color()));
+      end
+    end
+    wait_idle();
+    reg_read(ADDR_MISSES, misses_after);
+    if (misses_after != misses + 32'd20) begin
+      fail($sformatf("%0d misses in the pseudo-LRU sequence, expected 5 in each bank", misses_after - misses));
+    end
+    flush_wait();
+    check_image("lines pseudo-LRU");
+  endtask
+
+
+  // An ID read under a core reset of the given number of edges: a read that ends without
+  // PSLVERR returns ID, and one started after the release that ends within the core's
+  // first 64 cycles carries PSLVERR.
+  task automatic apb_straddle(int edges, int offset);
+    logic [31:0] data;
+    logic [31:0] late_data;
+    logic err;
+    logic late_err;
+    bit abandoned;
+    bit done;
+    realtime release_time;
+    int waited;
+
+    @(posedge pclk);
+    #1;
+    done = 1'b0;
+    fork
+      begin
+        u_apb.transfer(1'b0, ADDR_ID, 32'd0, 1'b1, data, err, abandoned);
+        done = 1'b1;
+      end
+    join_none
+    wait_cycles(offset);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    wait_cycles(edges);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    model_registers_reset();
+    wait_cycles(4);
+    waited = 0;
+    while (!done && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!done) begin
+      fail($sformatf("ID read under a %0d-edge core reset never ended", edges));
+      return;
+    end
+    if (!err && data != ID_VALUE) fail($sformatf("ID read under a %0d-edge core reset at %0d ended without PSLVERR, data %h",
+                                                 edges, offset, data));
+
+    @(posedge pclk);
+    #1;
+    u_apb.transfer(1'b0, ADDR_ID, 32'd0, 1'b1, late_data, late_err, abandoned);
+    if (!late_err && late_data != ID_VALUE) fail($sformatf("ID read after a %0d-edge core reset ended without PSLVERR, data %h",
+                                                      edges, late_data));
+    if (!late_err && $realtime < release_time + 64.0 * period_ns) begin
+      fail($sformatf("ID read ended without PSLVERR %0.1f ns after a core reset", $realtime - release_time));
+    end
+    wait_ready(4'hF, 800);
+    poll_status(32'h3, 32'h0, 50, "mode clear after a short core reset");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a short core reset");
+  endtask
+
+  // A core reset of one or two edges as the eviction buffer starts a read: the released
+  // credit lets the buffer read at the third edge after it, and the reset is placed on
+  // that edge and its neighbours. Nothing may reach L2 after the reset.
+  task automatic send_reset(int edges, int shift);
+    reg_write(ADDR_SURFACE_BASE, 32'h0700_0000);
+    reg_write(ADDR_CLEAR_COLOR, 32'h1357_9BDF);
+    set_blend(0, blend_add());
+    start_epoch();
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 2; t++) port_queue[b].push_back(make_quad(make_tile(500 + t, t + 2 * shift + 2, b), t, 0, 16'hFFFF, random_color()));
+    end
+    wait_idle();
+    u_l2.write_budget = 0;
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_cycles(400);
+    if (u_l2.writes_pending() != 4) fail($sformatf("%0d writes sent with credits withheld, expected 4", u_l2.writes_pending()));
+
+    @(posedge clk);
+    #(0.1 * period_ns);
+    u_l2.write_budget = 1;
+    repeat (1 + shift) @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b0;
+    wait_cycles(edges);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    ports_discard();
+    model_registers_reset();
+    u_l2.write_budget = -1;
+    wait_cycles(4);
+    wait_ready(4'hF, 800);
+    poll_status(32'h3, 32'h0, 50, "mode clear after a core reset under write-backs");
+
+    // the slice starts again from four write credits and an empty buffer
+    reg_write(ADDR_SURFACE_BASE, 32'h0700_0000);
+    reg_write(ADDR_CLEAR_COLOR, 32'h1357_9BDF);
+    set_blend(0, blend_add());
+    start_epoch();
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 3; t++) port_queue[b].push_back(make_quad(make_tile(520 + t, t, b), t, 0, random_coverage(50), random_color()));
+    end
+    wait_idle();
+    flush_wait();
+    check_image($sformatf("reset of %0d edges at buffer read %0d", edges, shift));
+  endtask
+
+  // A core reset of one to three edges in the middle of traffic, then a full check of the
+  // slice from a cleared cache
+  task automatic run_short_reset();
+    power_up();
+    for (int edges = 1; edges <= 3; edges++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        reg_write(ADDR_SURFACE_BASE, 32'h0800_0000);
+        set_blend(0, blend_add());
+        set_blend(1, blend_alpha());
+        start_epoch();
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 200; i++) begin
+            port_queue[p].push_back(make_quad(make_tile(600 + rand_range(0, 15), rand_range(0, 1), rand_range(0, 3)),
+                                              rand_range(0, 3), rand_range(0, 1), random_coverage(50), random_color()));
+          end
+        end
+        wait_cycles(rand_range(100, 400));
+        @(posedge clk);
+        #(0.5 * period_ns);
+        rst_n = 1'b0;
+        wait_cycles(edges);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        ports_discard();
+        model_registers_reset();
+        wait_cycles(4);
+        wait_ready(4'hF, 800);
+        poll_status(32'h3, 32'h0, 50, "mode clear after a short core reset in traffic");
+
+        reg_write(ADDR_SURFACE_BASE, 32'h0800_0000);
+        set_blend(0, blend_add());
+        start_epoch();
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 40; i++) begin
+            port_queue[p].push_back(make_quad(make_tile(600 + rand_range(0, 15), rand_range(0, 1), rand_range(0, 3)),
+                                              rand_range(0, 3), 0, random_coverage(50), random_color()));
+          end
+        end
+        wait_idle();
+        flush_wait();
+        check_image($sformatf("after a %0d-edge core reset in traffic", edges));
+      end
+    end
+  endtask
+
+  task automatic run_reset_corners();
+    int lengths [8] = '{1, 2, 3, 5, 9, 17, 40, 80};
+    int offsets [8] = '{0, 3, 6, 9, 12, 16, 22, 30};
+
+    power_up();
+    foreach (lengths[i]) begin
+      foreach (offsets[j]) apb_straddle(lengths[i], offsets[(i + j) % 8]);
+    end
+    for (int edges = 1; edges <= 2; edges++) begin
+      for (int shift = -1; shift <= 2; shift++) send_reset(edges, shift);
+    end
+    check_registers("after the reset corners");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Clocks, watchdog and run selection
 
@@ -1496,6 +1910,9 @@ module ropc_slice_tb;
       "apb_reset":        run_apb_reset();
       "flush_clear":      run_flush_clear();
       "random":           run_random();
+      "lines":            run_lines();
+      "reset_corners":    run_reset_corners();
+      "short_reset":      run_short_reset();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -59,6 +59,12 @@ module ropc_slice_tb_l2 (
   int           data_credit = 1;
   longint       cycle = 0;
   logic [31:0]  rng = 32'h2545_f491;
+  int           tile_reads [logic [31:0]];
+
+  // The partner sees rst_n through a two-flop synchronizer as the slice does, so a short
+  // pulse resets both channel ends at the same edge.
+  logic         reset_stage1 = 1'b0;
+  logic         reset_stage2 = 1'b0;
 
   initial begin
     l2w_credit = 1'b0;
@@ -153,13 +159,20 @@ module ropc_slice_tb_l2 (
     readable.delete();
   endfunction
 
+  function automatic int reads_of(logic [31:0] tile_addr);
+    if (!tile_reads.exists(tile_addr)) return 0;
+    return tile_reads[tile_addr];
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     l2w_credit <= 1'b0;
     l2r_credit <= 1'b0;
     l2d_valid  <= 1'b0;
+    reset_stage1 <= rst_n;
+    reset_stage2 <= reset_stage1;
 
-    if (!rst_n) begin
+    if (!reset_stage2) begin
       // the partner's channel state belongs to the core reset
       pending_writes.delete();
       reads.delete();
@@ -215,6 +228,7 @@ module ropc_slice_tb_l2 (
         read_entry_t entry;
         logic [31:0] tile_addr;
         read_count++;
+        tile_reads[tile_address(l2r_addr)] = reads_of(tile_address(l2r_addr)) + 1;
         if (read_requests_out >= 4) fail($sformatf("read of %h beyond the four read credits", l2r_addr));
         read_requests_out++;
         if (!address_ok(l2r_addr)) fail($sformatf("read address %h outside the surface or misaligned", l2r_addr));
