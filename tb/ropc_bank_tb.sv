@@ -149,6 +149,10 @@ module ropc_bank_tb;
   bit seen_reset_1;
   bit seen_reset_2;
   bit live;
+  bit was_live;
+  int release_accepts;
+  longint last_ret;
+  int drained_evictions;
 
   // fill responder
   fill_word_t fill_words[$];
@@ -210,6 +214,17 @@ module ropc_bank_tb;
   // latency of uncontended hits, per kind
   int latency_max [3];
   int latency_samples [3];
+  int latency_last;
+
+  // blend boundary cases per pixel and channel
+  localparam int EDGE_LOW = 0;
+  localparam int EDGE_HIGH = 1;
+  localparam int EDGE_MIDDLE = 2;
+  localparam int EDGE_ZERO = 3;
+  localparam int EDGE_CLAMP = 4;
+  localparam int EDGE_ORDER = 5;
+  int edge_cases [4][4][6];
+  int edge_unsolved;
 
   // throughput window
   bit measure_armed;
@@ -649,9 +664,10 @@ module ropc_bank_tb;
     latency = int'(cycle - entry.accepted - 1);
     if (entry.uncontended && !entry.missed) begin
       latency_samples[entry.kind]++;
+      latency_last = latency;
       if (latency > latency_max[entry.kind]) latency_max[entry.kind] = latency;
-      if (entry.kind == KIND_REDUCED && latency > 4) fail($sformatf("uncontended reduced hit took %0d cycles", latency));
-      if (entry.kind != KIND_REDUCED && latency > 7) fail($sformatf("uncontended expanded or partial hit took %0d cycles", latency));
+      if (entry.kind == KIND_REDUCED && latency != 4) fail($sformatf("uncontended reduced hit took %0d cycles, not 4", latency));
+      if (entry.kind != KIND_REDUCED && latency != 7) fail($sformatf("uncontended expanded or partial hit took %0d cycles, not 7", latency));
     end
   endfunction
 
@@ -731,9 +747,26 @@ module ropc_bank_tb;
       fail("control output unknown after reset");
     end
     if (ctl_busy && req_ready) fail("req_ready high while ctl_busy");
+    if (ctl_busy && !cmd_active) fail("ctl_busy high with no command");
     if (ret_valid && $isunknown(ret_index)) fail("ret_index unknown");
     if (miss_valid && $isunknown(miss_tile)) fail("miss_tile unknown");
     if (evict_valid && $isunknown({evict_data, evict_tile, evict_mode, evict_plane, evict_quad})) fail("eviction word unknown");
+  endfunction
+
+  // The bank is empty after a reset, so it takes a request as soon as its registered reset
+  // and the ready flop allow, which is the second edge after rst_n is sampled high.
+  function automatic void check_release();
+    if (!live || was_live) return;
+    if (req_ready !== 1'b1) fail("req_ready low in the first cycle after reset");
+    if (req_valid && req_ready) release_accepts++;
+  endfunction
+
+  // A write-back picks its victim only after the pipeline has drained, so ctl_evict comes at
+  // least one edge after the ret_valid of the last request ahead of the miss.
+  function automatic void check_drain();
+    if (ctl_evict && ret_valid) fail("write-back started while the last write of a request was still in W");
+    if (ctl_evict && !cmd_active && cycle - last_ret <= 3) drained_evictions++;
+    if (ret_valid) last_ret = cycle;
   endfunction
 
   // drivers
@@ -802,8 +835,11 @@ module ropc_bank_tb;
     if (rst_n && !seen_reset_1 && req_valid) release_requests++;
     if (!rst_n && seen_reset_1) start_reset();
     if (!seen_reset_2) check_quiet();
+    check_release();
+    was_live = live;
     if (live) begin
       check_levels();
+      check_drain();
       finish_fill();
       take_ret();
       take_evict();
@@ -908,6 +944,204 @@ module ropc_bank_tb;
     push(tile, quad, random_color(), 16'hFFFF, 27'h3C0_0000, random32());
   endfunction
 
+  // Blend boundary cases. A request gets, in every pixel and channel, its own op result x
+  // at a rounding step (255k+127 and 255k+128), around zero or at the top of the clamp range,
+  // or for MIN and MAX a source within one of the destination. A flatten request ahead of it
+  // sets the destination, and every such quad is written only once before it is compared.
+
+  // own channel value a factor reads: 1 the source, 2 the destination, 0 neither
+  function automatic int factor_reads(logic [3:0] code, int channel);
+    if (channel == 3) begin
+      if (code >= 4'd2 && code <= 4'd5) return 1;
+      if (code >= 4'd6 && code <= 4'd9) return 2;
+      return 0;
+    end
+    if (code == 4'd2 || code == 4'd3) return 1;
+    if (code == 4'd6 || code == 4'd7) return 2;
+    return 0;
+  endfunction
+
+  function automatic int edge_target(output int category);
+    int pick;
+    int k;
+    pick = random_range(99, 0);
+    if (pick < 30) begin
+      category = EDGE_LOW;
+      return 255 * random_range(15, 0) + 127;
+    end
+    if (pick < 60) begin
+      category = EDGE_HIGH;
+      return 255 * random_range(254, 240) + 128;
+    end
+    if (pick < 78) begin
+      category = EDGE_MIDDLE;
+      return 255 * random_range(254, 0) + 127 + random_range(1, 0);
+    end
+    if (pick < 89) begin
+      int near_zero [9] = '{-65025, -129, -128, -1, 0, 1, 127, 128, 255};
+      category = EDGE_ZERO;
+      return near_zero[random_range(8, 0)];
+    end
+    category = EDGE_CLAMP;
+    case (random_range(5, 0))
+      0: return 65152;
+      1: return 65153;
+      2: return 130050;
+      3: return 65025;
+      4: return random_range(130050, 65153);
+      default: begin
+        k = random_range(509, 256);
+        return 255 * k + 127 + random_range(1, 0);
+      end
+    endcase
+  endfunction
+
+  // Set the channel's source and destination so that x equals the target. One of the two
+  // is walked and the other solved, so a pair of factors that reads both is not solved.
+  function automatic bit solve_lane(int channel, int target, logic [26:0] blend, logic [31:0] const_color,
+                                    inout logic [31:0] src, inout logic [31:0] dst);
+    logic [3:0] src_code;
+    logic [3:0] dst_code;
+    logic [2:0] op;
+    int reads;
+    int start;
+    int stride;
+    int value;
+    int other;
+    int term;
+    int factor;
+    int need;
+    src_code = (channel == 3) ? blend[14:11] : blend[3:0];
+    dst_code = (channel == 3) ? blend[18:15] : blend[7:4];
+    op = (channel == 3) ? blend[21:19] : blend[10:8];
+    reads = factor_reads(src_code, channel) | factor_reads(dst_code, channel);
+    if (reads == 3) return 1'b0;
+    start = random_range(255, 0);
+    stride = 2 * random_range(127, 0) + 1;
+    for (int i = 0; i < 256; i++) begin
+      value = (start + i * stride) % 256;
+      if (reads == 1) begin
+        src[8*channel +: 8] = 8'(value);
+        term = value * int'(blend_factor(src_code, channel, src, dst, const_color));
+        factor = int'(blend_factor(dst_code, channel, src, dst, const_color));
+        case (op)
+          3'd1: need = term - target;
+          3'd2: need = target + term;
+          default: need = target - term;
+        endcase
+      end else begin
+        dst[8*channel +: 8] = 8'(value);
+        term = value * int'(blend_factor(dst_code, channel, src, dst, const_color));
+        factor = int'(blend_factor(src_code, channel, src, dst, const_color));
+        case (op)
+          3'd1: need = target + term;
+          3'd2: need = term - target;
+          default: need = target - term;
+        endcase
+      end
+      if (factor == 0) begin
+        if (need != 0) continue;
+        other = random_range(255, 0);
+      end else begin
+        if (need < 0 || need % factor != 0 || need / factor > 255) continue;
+        other = need / factor;
+      end
+      if (reads == 1) dst[8*channel +: 8] = 8'(other);
+      else src[8*channel +: 8] = 8'(other);
+      if (blend_sum(channel, src, dst, blend, const_color) != target) fail("bench lane solver missed its target");
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void edge_lane(int pixel, int channel, logic [26:0] blend, logic [31:0] const_color,
+                                    inout logic [31:0] src, inout logic [31:0] dst);
+    logic [2:0] op;
+    int category;
+    int target;
+    int value;
+    op = (channel == 3) ? blend[21:19] : blend[10:8];
+    if (op == 3'd3 || op == 3'd4) begin
+      value = random_range(255, 0);
+      dst[8*channel +: 8] = 8'(value);
+      value = value + random_range(1, 0) - random_range(1, 0);
+      if (value < 0) value = 1;
+      if (value > 255) value = 254;
+      src[8*channel +: 8] = 8'(value);
+      edge_cases[pixel][channel][EDGE_ORDER]++;
+      return;
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      target = edge_target(category);
+      if (solve_lane(channel, target, blend, const_color, src, dst)) begin
+        edge_cases[pixel][channel][category]++;
+        return;
+      end
+    end
+    edge_unsolved++;
+  endfunction
+
+  function automatic logic [2:0] edge_op();
+    int pick;
+    pick = random_range(99, 0);
+    if (pick < 75) return 3'(random_range(2, 0));
+    if (pick < 85) return 3'(random_range(7, 5));
+    return 3'(random_range(4, 3));
+  endfunction
+
+  // a factor pair that the lane solver can meet
+  function automatic void edge_codes(int channel, output logic [3:0] src_code, output logic [3:0] dst_code);
+    do begin
+      src_code = 4'(random32());
+      dst_code = 4'(random32());
+    end while ((factor_reads(src_code, channel) | factor_reads(dst_code, channel)) == 3);
+  endfunction
+
+  function automatic void push_edges(logic [11:0] tile, int quad);
+    logic [26:0] blend;
+    logic [31:0] const_color;
+    logic [127:0] src_quad;
+    logic [127:0] dst_quad;
+    logic [31:0] src;
+    logic [31:0] dst;
+    blend = '0;
+    blend[26] = 1'b1;
+    blend[25:22] = 4'hF;
+    edge_codes(0, blend[3:0], blend[7:4]);
+    blend[10:8] = edge_op();
+    edge_codes(3, blend[14:11], blend[18:15]);
+    blend[21:19] = edge_op();
+    const_color = random32();
+    for (int p = 0; p < 4; p++) begin
+      src = random32();
+      dst = random32();
+      for (int c = 3; c >= 0; c--) edge_lane(p, c, blend, const_color, src, dst);
+      src_quad[32*p +: 32] = src;
+      dst_quad[32*p +: 32] = dst;
+    end
+    push(tile, quad, dst_quad, 16'hFFFF, 27'h3C0_0000, random32());
+    push(tile, quad, src_quad, 16'hFFFF, blend, const_color);
+  endfunction
+
+  // every pixel and channel met each kind of boundary
+  function automatic void edge_report(bit required);
+    int fewest [6];
+    for (int k = 0; k < 6; k++) begin
+      fewest[k] = 1 << 30;
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (edge_cases[p][c][k] < fewest[k]) fewest[k] = edge_cases[p][c][k];
+          if (required && edge_cases[p][c][k] == 0) begin
+            fail($sformatf("pixel %0d channel %0d had no blend boundary case of kind %0d", p, c, k));
+          end
+        end
+      end
+    end
+    $display("blend boundary cases, fewest in a pixel and channel: low %0d, high %0d, middle %0d, zero %0d, clamp %0d, min and max %0d; %0d lanes unsolved",
+             fewest[EDGE_LOW], fewest[EDGE_HIGH], fewest[EDGE_MIDDLE], fewest[EDGE_ZERO], fewest[EDGE_CLAMP],
+             fewest[EDGE_ORDER], edge_unsolved);
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1006,6 +1240,16 @@ module ropc_bank_tb;
     wait_idle();
     for (int i = 0; i < 8; i++) probe(tiles[random_range(31, 0)], random_range(3, 0), 1'b0);
     latency_figure(KIND_REDUCED, 4);
+
+    // blend boundaries, after the window
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) command(CMD_FLUSH);
+      foreach (tiles[i]) begin
+        for (int q = 0; q < 4; q++) push_edges(tiles[i], q);
+      end
+      wait_idle();
+    end
+    edge_report(1'b1);
   endtask
 
   task automatic run_same_word();
@@ -1149,6 +1393,26 @@ module ropc_bank_tb;
     end
     if (victim_checks < 8) fail($sformatf("only %0d victims were predicted", victim_checks));
 
+    // a lone hit right ahead of a miss whose victim is dirty
+    drained_evictions = 0;
+    tiles.delete();
+    for (int tag = 0; tag < 6; tag++) tiles.push_back(tile_at(5, 320 + tag));
+    for (int i = 0; i < 24; i++) begin
+      logic [11:0] hit;
+      logic [11:0] missing;
+      hit = tiles[0];
+      missing = tiles[0];
+      foreach (tiles[t]) begin
+        if (resident[tiles[t]]) hit = tiles[t];
+        else missing = tiles[t];
+      end
+      push_full(hit, random_range(3, 0));
+      push_full(missing, random_range(3, 0));
+      wait_idle();
+      wait_cycles(2);
+    end
+    if (drained_evictions < 4) fail($sformatf("only %0d write-backs started right behind a hit", drained_evictions));
+
     $display("write-backs %0d (reduced %0d, expanded %0d), misses with a dirty victim %0d, with a clean victim %0d",
              writebacks, reduced_writebacks, expanded_writebacks, dirty_victims, clean_victims);
     $display("victims checked against the pseudo-LRU order %0d", victim_checks);
@@ -1206,6 +1470,15 @@ module ropc_bank_tb;
     end
   endtask
 
+  // A line written after a reset gives the exact uncontended latencies
+  task automatic probe_exact(logic [11:0] tile, int quad, bit partial);
+    int expected;
+    expected = (partial || quad_expanded[tile][quad]) ? 7 : 4;
+    latency_last = -1;
+    probe(tile, quad, partial);
+    if (latency_last != expected) fail($sformatf("tile %03h probe after reset measured no uncontended latency", tile));
+  endtask
+
   task automatic run_reset_mid();
     logic [11:0] tile;
     idle_pct = 10;
@@ -1226,6 +1499,8 @@ module ropc_bank_tb;
     wait_cycles(2);
     rst_n <= 1'b1;
     wait_idle();
+    probe_exact(tile, 0, 1'b0);
+    probe_exact(tile, 1, 1'b1);
     idle_pct = 10;
 
     // reset while a fill runs
@@ -1243,6 +1518,8 @@ module ropc_bank_tb;
     fill_delay_min = 2;
     fill_delay_max = 10;
     wait_idle();
+    probe_exact(tile_at(1, 202), 3, 1'b0);
+    probe_exact(tile_at(1, 202), 2, 1'b1);
     idle_pct = 10;
     random_traffic(100, 6);
 
@@ -1260,10 +1537,13 @@ module ropc_bank_tb;
     wait_cycles(1);
     rst_n <= 1'b1;
     wait_idle();
+    probe_exact(tile_at(2, 203), 1, 1'b0);
+    probe_exact(tile_at(2, 203), 0, 1'b1);
     idle_pct = 10;
     random_traffic(60, 6);
     wait_idle();
     if (release_requests != 3) fail($sformatf("%0d of 3 requests were waiting in the first cycle after reset", release_requests));
+    if (release_accepts != 3) fail($sformatf("%0d of 3 requests were taken in the first cycle after reset", release_accepts));
   endtask
 
   task automatic run_flush_clear();
@@ -1286,6 +1566,19 @@ module ropc_bank_tb;
     wait_idle();
   endtask
 
+  // Random traffic with a boundary pair on each quad of its own tiles every few requests
+  task automatic random_edges(int count, int tags);
+    int quads;
+    quads = 0;
+    for (int i = 0; i < count; i++) begin
+      random_traffic(1, tags);
+      if (i % 3 == 2 && quads < 64) begin
+        push_edges(tile_at(quads % 8, 400 + quads / 32), (quads / 8) % 4);
+        quads++;
+      end
+    end
+  endtask
+
   task automatic run_random();
     idle_pct = 15;
     fill_delay_min = 0;
@@ -1293,11 +1586,12 @@ module ropc_bank_tb;
     fill_gap_max = 2;
     fill_shuffle = 1'b1;
     credit_delay_max = 10;
-    random_traffic(200, 6);
+    random_edges(200, 6);
     wait_idle();
     command(CMD_FLUSH);
-    random_traffic(200, 6);
+    random_edges(200, 6);
     wait_idle();
+    edge_report(1'b0);
     foreach (factors_seen[i]) begin
       if (factors_seen[i] != 16'hFFFF) fail($sformatf("blend factor field %0d covered only %04h", i, factors_seen[i]));
     end
@@ -1339,6 +1633,17 @@ module ropc_bank_tb;
     victim_checks = 0;
     expanded_fills = 0;
     release_requests = 0;
+    release_accepts = 0;
+    was_live = 1'b0;
+    last_ret = 0;
+    drained_evictions = 0;
+    latency_last = -1;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 6; k++) edge_cases[p][c][k] = 0;
+      end
+    end
+    edge_unsolved = 0;
     factors_seen = '{default: '0};
     color_ops_seen = '0;
     alpha_ops_seen = '0;

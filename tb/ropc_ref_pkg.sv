@@ -58,19 +58,14 @@ package ropc_ref_pkg;
     return y[7:0];
   endfunction
 
-  function automatic logic [7:0] blend_channel(int channel, logic [31:0] src, logic [31:0] dst,
-                                               logic [26:0] blend, logic [31:0] const_color);
+  // Signed op result x of ADD, SUBTRACT and REV_SUBTRACT before the scaling
+  function automatic int blend_sum(int channel, logic [31:0] src, logic [31:0] dst, logic [26:0] blend,
+                                   logic [31:0] const_color);
     logic [3:0] src_code;
     logic [3:0] dst_code;
     logic [2:0] op;
-    logic [7:0] s;
-    logic [7:0] d;
     int sterm;
     int dterm;
-    s = src[8*channel +: 8];
-    d = dst[8*channel +: 8];
-    if (!blend[22 + channel]) return d;
-    if (!blend[26]) return s;
     if (channel == 3) begin
       src_code = blend[14:11];
       dst_code = blend[18:15];
@@ -80,14 +75,29 @@ package ropc_ref_pkg;
       dst_code = blend[7:4];
       op = blend[10:8];
     end
-    sterm = int'(s) * int'(blend_factor(src_code, channel, src, dst, const_color));
-    dterm = int'(d) * int'(blend_factor(dst_code, channel, src, dst, const_color));
+    sterm = int'(src[8*channel +: 8]) * int'(blend_factor(src_code, channel, src, dst, const_color));
+    dterm = int'(dst[8*channel +: 8]) * int'(blend_factor(dst_code, channel, src, dst, const_color));
     case (op)
-      3'd1: return blend_scale(sterm - dterm);
-      3'd2: return blend_scale(dterm - sterm);
+      3'd1: return sterm - dterm;
+      3'd2: return dterm - sterm;
+      default: return sterm + dterm;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] blend_channel(int channel, logic [31:0] src, logic [31:0] dst,
+                                               logic [26:0] blend, logic [31:0] const_color);
+    logic [2:0] op;
+    logic [7:0] s;
+    logic [7:0] d;
+    s = src[8*channel +: 8];
+    d = dst[8*channel +: 8];
+    if (!blend[22 + channel]) return d;
+    if (!blend[26]) return s;
+    op = (channel == 3) ? blend[21:19] : blend[10:8];
+    case (op)
       3'd3: return (s < d) ? s : d;
       3'd4: return (s > d) ? s : d;
-      default: return blend_scale(sterm + dterm);
+      default: return blend_scale(blend_sum(channel, src, dst, blend, const_color));
     endcase
   endfunction
 
