@@ -98,8 +98,8 @@ changed the plan, and no requirement was eased.
      - Work that does not depend on the destination moves to R, the division
        by 255 becomes one rounded multiply, and SLVT is used only on the cells
        left in the loop.
-     - placed timing of the bank at SS with scan, gates, OCV and uncertainty
-       (R-B-R path and SLVT share), recorded in runs/
+     - placed timing of the bank at SS with scan, gates, OCV and uncertainty:
+       the blend path meets with 26.3 ps at 25.2% SLVT (runs R1 and R6)
    * - DR-9
      - At BLEND_PIXELS = 2 an expanded quad's last write falls at cycle 11 and
        the expanded rate is one quad in 8 cycles. The read-to-write distance
@@ -107,8 +107,9 @@ changed the plan, and no requirement was eased.
      - medium
      - The plan keeps 4. The values 2 and 3 stay legal, and the specification
        states their latency and rates.
-     - an elaboration and bank run at BLEND_PIXELS = 2 outside CI, recorded in
-       runs/
+     - an elaboration and bank run at BLEND_PIXELS = 2 outside CI
+       (``make blend-pixels2``, run R3): latencies 7 and 14 cycles, rates 0.5
+       and 0.125, all data checks pass
    * - DR-10
      - Root, two branch levels, an ICG and a leaf buffer to registers 142 um
        from the west-edge pin came to about 230 ps at SS with RVT clock cells,
@@ -117,14 +118,15 @@ changed the plan, and no requirement was eased.
      - LVT clock buffers and gates, trunks on M5 and above, and a split of
        280 ps top to pin, 250 ps in the partition and 65 ps margin.
      - partition clock tree at SS and the top's arrival at each partition
-       clock pin, recorded in runs/
+       clock pin, in the first full back-end pass (not yet recorded)
    * - DR-11
      - ``u_bank1`` to ``u_bank3`` in R0 put about 20 ``ctl_`` and ``scan_``
        pins each on a 6 um channel that carries no signals.
      - medium
      - ``ctl_`` and ``scan_`` pins move to the west edge beside ``req_`` and
        ``ret_``.
-     - floorplan check in CI (every partition pin on a side facing a strip)
+     - floorplan check in CI (every partition pin on a side facing a strip),
+       ``scripts/check_floorplan.tcl`` on the placed bank
 
 The protocol models later tightened two rules of the bank pipeline, which are
 listed in the Songlark-ROPC specification (Protocol models).

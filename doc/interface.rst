@@ -39,8 +39,8 @@ Slice ports
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48
-     - ``[8b+7:8b]`` bank b's chains, ``[46:32]`` top core chains, ``[47]`` the pclk chain
+     - 57
+     - ``[8b+7:8b]`` bank b's chains, ``[55:32]`` top core chains, ``[56]`` the pclk chain
    * - ``blendN_valid``
      - in
      - 1
@@ -605,16 +605,21 @@ Where requests meet
        before the reset has taken effect, even though it completes with
        PSLVERR. The core never runs an access twice or one that was not made.
    * - APB access right after ``rst_n`` ends
-     - Completes with PSLVERR until the pclk side's synchronizer sees the
-       release, then runs normally. Registers can be read and written during
-       the mode clear, and STATUS.CLEAR_BUSY is 1 until it ends.
+     - Completes with PSLVERR, and has no effect, until the pclk side's
+       synchronizer sees the release and for the first 64 core cycles after
+       the release. The core side answers every request in those 64 cycles
+       with an error, because the pclk side can see a short core reset up to
+       three pclk periods late and may already have failed the access. After
+       that, registers can be read and written during the mode clear, and
+       STATUS.CLEAR_BUSY is 1 until it ends.
    * - blend request right after ``rst_n`` ends
      - Not taken. Ready stays low until the 256-cycle mode clear is done.
    * - APB access in the first pclk cycle after ``presetn`` ends
      - Runs normally.
    * - a core reset alone
      - The cache is discarded without write-back, every ``ready`` is low, the
-       APB registers keep their values and the pclk side keeps running. The
+       core registers return to their reset values and the pclk side keeps
+       running. The
        256-cycle mode clear follows, with STATUS.CLEAR_BUSY high.
    * - an APB reset alone
      - The transfer in flight is abandoned. If it had already reached the core,

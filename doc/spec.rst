@@ -199,12 +199,11 @@ definition is in the Songlark-ROPC interface document (Hit latency).
 With all four ports on four different banks, the slice takes four quads a cycle.
 
 ``BLEND_PIXELS`` is 4, and only 4 meets the targets. The values 2 and 3 stay
-legal. At either of them the four pixels of a quad take two passes through B, so
-a reduced quad takes two cycles (0.5 quad a cycle, latency 5) and an expanded or
-partial quad takes eight (one quad in 8 cycles, last write at edge e0+11, over
-the 7-cycle bound). At 2, the read-to-write distance of an expanded micro-op also
-turns even, and the design review worked out a reduced rate of 0.4 quad a cycle
-in mixed traffic. None of these figures has been measured.
+legal. At either of them the four pixels of a micro-op take two passes through
+B, and the whole pipeline holds during the second pass, so it steps every second
+cycle. A reduced hit then makes its last write at edge e0+7 and an expanded or
+partial quad at e0+14, over the 7-cycle bound, and the rates fall to 0.5 and
+0.125 quads a cycle. These figures were measured at 2 (R3 in runs/).
 
 Miss, eviction and fill
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,9 +347,11 @@ while in reset, and the L2 partner resets its channel state with the same
 with ready low for 256 cycles, so it starts from a known state whatever the
 SRAMs hold. The APB side keeps running. The pclk side sees the core reset
 through its own synchronizer of ``rst_n``, and while it does, a pending access
-completes with PSLVERR and a new access completes with PSLVERR at once. A core
-side that finds the request already raised in its first cycle out of reset
-answers it with an error and does not run it (DR-5).
+completes with PSLVERR and a new access completes with PSLVERR at once. For the first
+64 core cycles after its reset the core side answers every request with an
+error and runs none, because the pclk side can see a short core reset up to
+three pclk periods late and may already have failed that access (DR-5). The
+core registers return to their reset values.
 
 An APB reset alone abandons the transfer in flight and keeps the core
 registers. If the access had already reached the core, it runs exactly once.
@@ -372,7 +373,9 @@ registers. If the access had already reached the core, it runs exactly once.
      - 1
 
 Each domain has its own scan chains of at most 500 flops. A bank has 8 chains,
-and the top has 15 core chains and one pclk chain (48 in all). Clock gates are
+and the top has 24 core chains and one pclk chain (57 in all). The first
+placement of the top found 9,167 core flops, which needed 612 flops a chain on
+15 chains, so the top has 24. Clock gates are
 ASAP7 ICG cells behind ``ropc_clock_gate``, with their test enable on
 ``scan_en``.
 
@@ -636,4 +639,22 @@ them is an estimate.
 Measured figures
 ----------------
 
-The measured figures are recorded in runs/, each with the run that made it.
+Every figure below names its run in the table of runs (runs/README.rst), where the commit is
+given.
+
+The first synthesis gave 26,266 cells for a partition (2,484 registers) and 32,078 for the top
+(9,255 registers), against estimates of 24,000 and 15,000 (R6). The partition is 9% over its
+estimate, because the blend datapath alone takes about 17,000 cells (each of the 16 channel lanes
+holds two 8-bit products and a 25-bit adder tree). The top is twice its estimate, because it holds
+far more wide registers than the estimate allowed for: the two-entry port skids and bank request
+registers (about 3,100 flops), the eviction assembly (2,048), the eviction buffer's side table
+and the L2 data registers (about 2,000), and the ASAP7 flops give only an inverted output, so a
+register that must keep its polarity takes an inverter as well. The corrected estimates are
+26,000 a partition and 32,000 at the top, about 136,000 cells in all. Both stay within the
+specification's limits of 48,000 and 30,000 at 1.5 times (the synthesized netlist may hold
+45,000 at the top). No function was cut or padded, and ``BLEND_PIXELS`` stays 4.
+
+The partition placed at 54.6% utilization in a core of 110.5 x 90.7 um (die 114.8 x 95.0 um), and
+the top at 216 x 432 um, since four partitions of 95.0 um and three channels of 6.5 um take about
+425 um (R1, R2). At ``BLEND_PIXELS = 2`` the bank's latencies are 7 and 14 cycles and its rates 0.5
+and 0.125 quads a cycle (R3).

@@ -1,0 +1,96 @@
+Runs
+====
+
+One row for each run that decided something. Figures at SS are for mode func, with 5% derate and
+30 ps setup uncertainty; hold is at FF. Placement figures use ideal clocks and the flow's estimate
+of the wires, so they are estimates, and so is every figure that rests on the SRAMs' typical-only
+views. The commit is the one whose files the run used; a run made on files that were not yet
+committed says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R1
+     - bank
+     - before ``270b946``
+     - global placement and repair
+     - +26.3
+     - 0
+     - +3.2
+     - not routed
+     - not routed
+     - 29,866 cells, 3,936 um2 of cells in 7,214 um2 (54.6%)
+     - `r1_bank_placement.rst`_
+   * - R2
+     - top
+     - before ``4045035``
+     - global placement and repair
+     - -17.0
+     - -17.0
+     - +0.6
+     - not routed
+     - not routed
+     - 39,546 cells, die 216 x 432 um
+     - `r2_top_placement.rst`_
+   * - R3
+     - bank
+     - ``f6946f2``
+     - bench at ``BLEND_PIXELS = 2``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r3_blend_pixels2.rst`_
+   * - R4
+     - both
+     - ``483bc1f`` to ``5ca7488``
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r4_mutants.rst`_
+   * - R5
+     - bank
+     - ``67f8a9d`` with a trial change
+     - synthesis
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,919 cells
+     - `r5_blend_tree.rst`_
+   * - R6
+     - bank
+     - ``f6946f2``
+     - CI: synthesis, global placement, equivalence
+     - +26.3
+     - 0
+     - +3.2
+     - not routed
+     - not routed
+     - 26,266 cells synthesized, 29,866 placed, 54.6%
+     - `r6_ci_trial.rst`_
+
+.. _r1_bank_placement.rst: r1_bank_placement.rst
+.. _r2_top_placement.rst: r2_top_placement.rst
+.. _r3_blend_pixels2.rst: r3_blend_pixels2.rst
+.. _r4_mutants.rst: r4_mutants.rst
+.. _r5_blend_tree.rst: r5_blend_tree.rst
+.. _r6_ci_trial.rst: r6_ci_trial.rst
