@@ -1,12 +1,33 @@
 # Simulator steps: four-state reset check of each level and scan shift through every chain
-# XCHECK_NETLIST_BANK and XCHECK_NETLIST_SLICE switch the reset check from the RTL to netlists.
+# Each check reads the routed netlists where they exist. SCAN_STAGE_* (final or place) and
+# XCHECK_STAGE_* (final, place or rtl) choose another stage, and SCAN_NETLIST_* and
+# XCHECK_NETLIST_* name netlists outright.
 
 SIM_TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIM_ROOT := $(abspath $(SIM_TOOLS_DIR)/..)
 SIM_CHECKS := $(SIM_ROOT)/build/checks
 SIM_KIT ?= $(SIM_ROOT)/build/kit/asap7
-XCHECK_NETLIST_BANK ?=
-XCHECK_NETLIST_SLICE ?=
+
+# netlists by level and stage
+SIM_BANK_final := $(BANK_FINAL)/6_final.v
+SIM_BANK_place := $(BANK_RESULTS)/3_place.v
+SIM_SLICE_final := $(SLICE_FINAL)/6_final.v
+SIM_SLICE_place := $(SLICE_RESULTS)/3_place.v
+sim_stage = $(if $(wildcard $(SIM_$(1)_final)),final,$(2))
+
+SCAN_STAGE_BANK ?= $(call sim_stage,BANK,place)
+SCAN_STAGE_SLICE ?= $(call sim_stage,SLICE,place)
+SCAN_NETLIST_BANK ?= $(SIM_BANK_$(SCAN_STAGE_BANK))
+SCAN_NETLIST_SLICE ?= $(SIM_SLICE_$(SCAN_STAGE_SLICE))
+
+# The top is built on the routed partition's views, so its netlists always go with the routed bank.
+XCHECK_STAGE_BANK ?= $(call sim_stage,BANK,rtl)
+XCHECK_STAGE_SLICE ?= $(call sim_stage,SLICE,rtl)
+XCHECK_NETLIST_BANK ?= $(SIM_BANK_$(XCHECK_STAGE_BANK))
+XCHECK_NETLIST_SLICE ?= $(if $(SIM_SLICE_$(XCHECK_STAGE_SLICE)),$(SIM_SLICE_$(XCHECK_STAGE_SLICE)) $(SIM_BANK_final))
+
+# A placed stage is built first; a routed one is read as it stands (make final-bank, final-slice).
+sim_needs = $(if $(filter place,$(1)),$(2))
 
 # one testbench run in four states; the last line must be BENCH PASS
 # $(1) file list, $(2) top, $(3) work folder, $(4) more options
@@ -19,52 +40,89 @@ define sim_bench
 	fi
 endef
 
-.PHONY: xcheck xcheck-bank xcheck-slice xcheck-bad scan-shift-bank scan-shift-slice scan-shift-bad
+.PHONY: xcheck xcheck-bank xcheck-slice xcheck-bad scan-shift scan-shift-bank scan-shift-slice scan-shift-bad
 
 # four-state reset check
 
 xcheck: xcheck-bank xcheck-slice
 
-xcheck-bank:
-	XCHECK_NETLIST='$(XCHECK_NETLIST_BANK)' KIT_DIR=$(SIM_KIT) $(SIM_TOOLS_DIR)/xcheck.sh bank
+xcheck-bank: $(call sim_needs,$(XCHECK_STAGE_BANK),place-bank)
+	@echo "xcheck-bank: $(if $(strip $(XCHECK_NETLIST_BANK)),$(XCHECK_NETLIST_BANK),RTL)"
+	XCHECK_NETLIST='$(strip $(XCHECK_NETLIST_BANK))' KIT_DIR=$(SIM_KIT) $(SIM_TOOLS_DIR)/xcheck.sh bank
 
-xcheck-slice:
-	XCHECK_NETLIST='$(XCHECK_NETLIST_SLICE)' KIT_DIR=$(SIM_KIT) $(SIM_TOOLS_DIR)/xcheck.sh slice
+xcheck-slice: $(call sim_needs,$(XCHECK_STAGE_SLICE),place-slice)
+	@echo "xcheck-slice: $(if $(strip $(XCHECK_NETLIST_SLICE)),$(XCHECK_NETLIST_SLICE),RTL)"
+	XCHECK_NETLIST='$(strip $(XCHECK_NETLIST_SLICE))' KIT_DIR=$(SIM_KIT) $(SIM_TOOLS_DIR)/xcheck.sh slice
 
-# a bank whose ready flop has no reset; the check must fail on it
+# A bank whose ready flop has no reset, as RTL and as a netlist; the check must fail on both, and
+# on req_ready.
+XCHECK_BAD := $(SIM_ROOT)/tests/cases/xcheck_unreset
+
 xcheck-bad:
-	@if XCHECK_SOURCES=$(SIM_ROOT)/tests/cases/xcheck_unreset/ropc_bank.sv \
-	  XCHECK_WORK=$(SIM_CHECKS)/xcheck/bad $(SIM_TOOLS_DIR)/xcheck.sh bank; then \
-	  echo "xcheck-bad: the check passed a bank with an unreset control flop"; exit 1; \
-	else \
-	  echo "xcheck-bad: the check failed on the bad case, as it must"; \
-	fi
+	@for case in rtl netlist; do \
+	  if [ $$case = rtl ]; then \
+	    run="XCHECK_SOURCES=$(XCHECK_BAD)/ropc_bank.sv"; \
+	  else \
+	    run="XCHECK_NETLIST=$(XCHECK_BAD)/ropc_bank.v KIT_DIR=$(SIM_KIT)"; \
+	  fi; \
+	  if env $$run XCHECK_WORK=$(SIM_CHECKS)/xcheck/bad_$$case $(SIM_TOOLS_DIR)/xcheck.sh bank \
+	      > $(SIM_CHECKS)/xcheck-bad-$$case.log 2>&1; then \
+	    echo "xcheck-bad: the check passed the $$case bank with an unreset control flop"; exit 1; \
+	  fi; \
+	  if ! grep -q 'XCHECK FAIL req_ready' $(SIM_CHECKS)/xcheck-bad-$$case.log; then \
+	    tail -5 $(SIM_CHECKS)/xcheck-bad-$$case.log; \
+	    echo "xcheck-bad: the $$case bank failed, but not on req_ready"; exit 1; \
+	  fi; \
+	done
+	@echo "xcheck-bad: the check failed on req_ready in both bad banks, as it must"
 
 # scan shift on the stitched netlists
 
-scan-shift-bank: place-bank
-	KIT_DIR=$(SIM_KIT) $(SIM_ROOT)/scripts/scan_shift.sh $(BANK_RESULTS)/3_place.v ropc_bank $(SIM_CHECKS)/scan/bank
+scan-shift: scan-shift-bank scan-shift-slice
+
+scan-shift-bank: $(call sim_needs,$(SCAN_STAGE_BANK),place-bank)
+	@echo "scan-shift-bank: $(SCAN_NETLIST_BANK)"
+	KIT_DIR=$(SIM_KIT) $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_NETLIST_BANK) ropc_bank $(SIM_CHECKS)/scan/bank
 	$(call sim_bench,$(SIM_CHECKS)/scan/bank/files.f,ropc_scan_tb,$(SIM_CHECKS)/scan/bank,-I$(SIM_CHECKS)/scan/bank)
 
-scan-shift-slice: place-slice scan-shift-bank
+# The bank's chains are traced through its own netlist, which also goes into the simulation.
+scan-shift-slice: $(call sim_needs,$(SCAN_STAGE_SLICE),place-slice) scan-shift-bank
+	@echo "scan-shift-slice: $(SCAN_NETLIST_SLICE) with $(SCAN_NETLIST_BANK)"
 	KIT_DIR=$(SIM_KIT) PARTITION_LEFS=$(BANK_VIEWS)/ropc_bank.lef \
 	  PARTITION_CHAINS=ropc_bank=$(SIM_CHECKS)/scan/bank/chains.txt \
-	  $(SIM_ROOT)/scripts/scan_shift.sh $(SLICE_RESULTS)/3_place.v ropc_slice $(SIM_CHECKS)/scan/slice \
-	  $(BANK_RESULTS)/3_place.v
+	  $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_NETLIST_SLICE) ropc_slice $(SIM_CHECKS)/scan/slice \
+	  $(SCAN_NETLIST_BANK)
 	$(call sim_bench,$(SIM_CHECKS)/scan/slice/files.f,ropc_scan_tb,$(SIM_CHECKS)/scan/slice,-I$(SIM_CHECKS)/scan/slice)
 
-# Two bad netlists: a chain cut by a gate, which the trace must refuse, and a flop whose scan
-# enable is tied low, which traces cleanly and must fail in simulation.
+# Bad netlists. The trace must refuse a chain cut by a gate, a scan enable tied low, and in one more
+# a chain end, an inverted enable, a tied clock gate, a wide enable net and a plain flop, each with
+# its own message. A flop whose clock is blocked traces cleanly and must fail in simulation.
 SCAN_BAD := $(SIM_ROOT)/tests/cases/scan_broken
 
+# $(1) case, $(2) extra settings, $(3) messages that the trace must print, one a word (+ for space)
+define scan_bad_trace
+	@if env KIT_DIR=$(SIM_KIT) $(2) $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_BAD)/$(1).v $(1) \
+	    $(SIM_CHECKS)/scan/bad_$(1) > $(SIM_CHECKS)/scan/bad_$(1).log 2>&1; then \
+	  echo "scan-shift-bad: the trace passed $(1)"; exit 1; \
+	fi; \
+	for message in $(3); do \
+	  if ! grep -qF "$${message//+/ }" $(SIM_CHECKS)/scan/bad_$(1).log; then \
+	    cat $(SIM_CHECKS)/scan/bad_$(1).log; \
+	    echo "scan-shift-bad: the trace of $(1) did not report '$${message//+/ }'"; exit 1; \
+	  fi; \
+	done
+endef
+
 scan-shift-bad:
-	@if KIT_DIR=$(SIM_KIT) $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_BAD)/scan_broken.v scan_broken \
-	  $(SIM_CHECKS)/scan/bad_cut; then \
-	  echo "scan-shift-bad: the trace passed a chain cut by a gate"; exit 1; \
-	fi
-	@KIT_DIR=$(SIM_KIT) $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_BAD)/scan_enable_tied.v scan_enable_tied \
-	  $(SIM_CHECKS)/scan/bad_enable
-	@if ( $(call sim_bench,$(SIM_CHECKS)/scan/bad_enable/files.f,ropc_scan_tb,$(SIM_CHECKS)/scan/bad_enable,-I$(SIM_CHECKS)/scan/bad_enable) ); then \
+	@mkdir -p $(SIM_CHECKS)/scan
+	$(call scan_bad_trace,scan_broken,,chain+1+is+broken:+logic+u_cut)
+	$(call scan_bad_trace,scan_enable_tied,,u_flop1/SE+is+driven+from+u_tie)
+	$(call scan_bad_trace,scan_control_bad,SCAN_ENABLE_FANOUT=3,\
+	  chain+0+ends+on+u_sync.stage1 u_flop3/SE+receives+scan_en+inverted u_gate/SE+is+driven+from+u_tie \
+	  scan+enable+net+scan_en+carries+4+loads 1+flops+or+latches+are+not+scan+flops)
+	@KIT_DIR=$(SIM_KIT) $(SIM_ROOT)/scripts/scan_shift.sh $(SCAN_BAD)/scan_clock_blocked.v scan_clock_blocked \
+	  $(SIM_CHECKS)/scan/bad_clock
+	@if ( $(call sim_bench,$(SIM_CHECKS)/scan/bad_clock/files.f,ropc_scan_tb,$(SIM_CHECKS)/scan/bad_clock,-I$(SIM_CHECKS)/scan/bad_clock) ); then \
 	  echo "scan-shift-bad: the simulation passed a flop that cannot shift"; exit 1; \
 	fi
-	@echo "scan-shift-bad: the check failed on both bad cases, as it must"
+	@echo "scan-shift-bad: the check failed on every bad case, as it must"

@@ -29,7 +29,8 @@ if [ -n "${XCHECK_NETLIST:-}" ]; then
   # logic cells, the project's own for flops and clock gates.
   for netlist in $XCHECK_NETLIST; do
     [ -f "$netlist" ] || { echo "xcheck: no netlist $netlist"; exit 1; }
-    copy=$work/$(basename "$netlist")
+    module=$(grep -m1 -oE '^module [A-Za-z_][A-Za-z0-9_$]*' "$netlist" | cut -d' ' -f2)
+    copy=$work/netlist_${module:-$(basename "$netlist" .v)}.v
     sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$copy"
     sources+=("$copy")
   done
