@@ -24,7 +24,7 @@ SCAN_NETLIST=$netlist SCAN_TOP=$top SCAN_WORK=$work KIT_DIR=$kit SCAN_LEFS=${PAR
 status=$?
 grep '^scan_shift' "$work/trace.log"
 if [ "$status" -ne 0 ] || ! grep -q '^scan_shift: chains traced' "$work/trace.log"; then
-  echo "scan_shift $top: FAIL, chains not traced (log in $work/trace.log)"
+  echo "scan_shift $top: FAIL, chains or scan rules broken (log in $work/trace.log)"
   exit 1
 fi
 
@@ -33,7 +33,8 @@ fi
 # clock so that zero-delay clock gates cannot race the data.
 copies=()
 for file in "$netlist" "$@"; do
-  copy=$work/netlist_$(basename "$file")
+  module=$(grep -m1 -oE '^module [A-Za-z_][A-Za-z0-9_$]*' "$file" | cut -d' ' -f2)
+  copy=$work/netlist_${module:-$(basename "$file" .v)}.v
   sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$file" > "$copy"
   copies+=("$copy")
 done

@@ -1,5 +1,5 @@
-# Scan chains of a stitched netlist, traced from scan_out back to scan_in through the SI pins.
-# Run in openroad with SCAN_NETLIST, SCAN_TOP and SCAN_WORK set. SCAN_LEFS adds partition LEFs,
+# Scan chains of a stitched netlist, traced from scan_out back to scan_in through the SI pins,
+# with the chain ends and the scan enable tree. Run in openroad with SCAN_NETLIST, SCAN_TOP and SCAN_WORK set. SCAN_LEFS adds partition LEFs,
 # and SCAN_PARTITIONS ("master=chains.txt ...") gives the chains of each partition as this script
 # wrote them for it. Writes SCAN_WORK/chains.txt and SCAN_WORK/scan_dut.svh for the testbench.
 
@@ -58,6 +58,18 @@ proc is_scan_flop {master} {
   return [string match SDF* [$master getName]]
 }
 
+# single-input cells that the trace may pass: buffer, inverter or "" for anything else
+proc repeater_kind {master} {
+  set name [$master getName]
+  if {[regexp {^(BUF|HB)} $name]} {
+    return buffer
+  }
+  if {[regexp {^(CK)?INV} $name]} {
+    return inverter
+  }
+  return ""
+}
+
 # driver of a net: a port name, or an output iterm
 proc driver_of {net} {
   if {$net eq "NULL"} {
@@ -97,19 +109,14 @@ proc trace_back {net} {
     if {[$master isBlock]} {
       return [list partition "[$inst getName] [$master getName] $pin" $inversions]
     }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
+    set kind [repeater_kind $master]
+    if {$kind eq ""} {
       return [list logic "[$inst getName] ([$master getName])" $inversions]
     }
-    if {[string match INV* [$master getName]]} {
+    if {$kind eq "inverter"} {
       incr inversions
     }
-    set net [[lindex $inputs 0] getNet]
+    set net [[$inst findITerm A] getNet]
   }
   return [list open "too deep at [$net getName]" $inversions]
 }
@@ -123,6 +130,17 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $flops] == 0} {
   fault "no scan flops in $netlist"
+}
+
+# full scan: no other flop or latch
+set plain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain] > 0} {
+  fault "[llength $plain] flops or latches are not scan flops, such as [lindex $plain 0]"
 }
 
 # chains, from each scan_out port back to its scan_in port
@@ -202,11 +220,159 @@ foreach bit [lsort -integer [dict keys $ports]] {
 }
 close $report
 
+# The last flop of a chain drives scan_out in every mode, so it must not be the first stage of a
+# synchronizer (u_*sync*), whose output may reach only the second stage.
+proc sync_group {name} {
+  set segments [split $name .]
+  set group ""
+  for {set index 0} {$index < [llength $segments] - 1} {incr index} {
+    if {[string match u_*sync* [lindex $segments $index]]} {
+      set group [join [lrange $segments 0 $index] .]
+    }
+  }
+  return $group
+}
+
+proc is_first_stage {name} {
+  global flops
+  set group [sync_group $name]
+  if {$group eq ""} {
+    return 0
+  }
+  if {[string match *stage1* [string range $name [string length $group] end]]} {
+    return 1
+  }
+  lassign [trace_back [[[dict get $flops $name] findITerm D] getNet]] kind source
+  return [expr {$kind ne "flop" || [sync_group $source] ne $group}]
+}
+
+set first_stages 0
+dict for {name inst} $flops {
+  if {[is_first_stage $name]} {
+    incr first_stages
+  }
+}
+foreach bit [lsort -integer [dict keys $ports]] {
+  lassign [trace_back [[dict get $ports $bit] getNet]] kind name
+  if {$kind eq "flop" && [is_first_stage $name]} {
+    fault "chain $bit ends on $name, the first stage of a synchronizer"
+  }
+}
+puts "scan_shift: $first_stages synchronizer first stages, none may end a chain"
+
 set unchained [expr {[dict size $flops] - [dict size $seen]}]
 if {$unchained > 0} {
   fault "$unchained scan flops lie on no chain"
 }
 puts "scan_shift: [dict size $flops] scan flops, [dict size $ports] chains"
+
+# scan enable tree
+# Every scan flop's SE, every clock gate's SE and every partition's scan_en must be driven from
+# the scan_en port through buffers or an even number of inverters. No net of that tree may carry
+# more loads than SCAN_ENABLE_FANOUT: repair's own trees stay well under 64, and a net above it
+# means that the tree was never built.
+set fanout_limit [expr {[info exists ::env(SCAN_ENABLE_FANOUT)] ? $::env(SCAN_ENABLE_FANOUT) : 64}]
+set enable_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_scan_flop $master] || [string match ICG* [$master getName]]} {
+    lappend enable_pins [$inst findITerm SE]
+  } elseif {[$master isBlock]} {
+    set pin [$inst findITerm scan_en]
+    if {$pin ne "NULL"} {
+      lappend enable_pins $pin
+    } elseif {[dict exists $partition_chains [$master getName]]} {
+      fault "partition [$inst getName] has chains but no scan_en pin"
+    }
+  }
+}
+
+set tree_nets {}
+set tree_drivers {}
+set deepest 0
+set enable_faults 0
+foreach pin $enable_pins {
+  set net [$pin getNet]
+  set inversions 0
+  set depth 0
+  set reached ""
+  while {$reached eq ""} {
+    if {$net eq "NULL"} {
+      set reached "nothing"
+      break
+    }
+    dict set tree_nets [$net getName] $net
+    lassign [driver_of $net] kind what
+    if {$kind eq "port"} {
+      set reached $what
+      break
+    }
+    if {$kind eq "none"} {
+      set reached "an undriven net [$net getName]"
+      break
+    }
+    set inst [$what getInst]
+    set kind [repeater_kind [$inst getMaster]]
+    if {$kind eq ""} {
+      set reached "[$inst getName] ([[$inst getMaster] getName])"
+      break
+    }
+    if {$kind eq "inverter"} {
+      incr inversions
+    }
+    dict set tree_drivers [$inst getName] 1
+    incr depth
+    if {$depth > 64} {
+      set reached "a loop at [$net getName]"
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  set deepest [expr {max($deepest, $depth)}]
+  set owner "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  if {$reached ne "scan_en"} {
+    incr enable_faults
+    if {$enable_faults <= 10} {
+      fault "$owner is driven from $reached, not from scan_en"
+    }
+  } elseif {$inversions % 2} {
+    incr enable_faults
+    if {$enable_faults <= 10} {
+      fault "$owner receives scan_en inverted"
+    }
+  }
+}
+if {$enable_faults > 10} {
+  fault "[expr {$enable_faults - 10}] more scan enable pins not driven from scan_en"
+}
+if {[llength $enable_pins] == 0} {
+  fault "no scan enable pins"
+}
+
+set widest 0
+set widest_net ""
+dict for {name net} $tree_nets {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $widest} {
+    set widest $loads
+    set widest_net $name
+  }
+}
+if {$widest > $fanout_limit} {
+  fault "scan enable net $widest_net carries $widest loads, more than $fanout_limit"
+}
+puts "scan_shift: scan_en reaches [llength $enable_pins] pins through [dict size $tree_drivers] buffers,\
+  at most $deepest deep, at most $widest loads a net ($widest_net)"
 
 # testbench include: chain table and the instance
 set clocks {}
@@ -234,7 +400,7 @@ puts $include ");"
 close $include
 
 if {[llength $faults] > 0} {
-  puts "scan_shift: FAIL, [llength $faults] faults in the chains"
+  puts "scan_shift: FAIL, [llength $faults] faults"
   exit 1
 }
 puts "scan_shift: chains traced"

@@ -31,10 +31,11 @@ module ropc_scan_tb;
   int checked [CHAINS];
 
   initial begin
-    int errors = 0;
+    int errors;
     int cycles;
     logic expected;
 
+    errors = 0;
     cycles = longest() + CHECKED_BITS;
     scan_in = '0;
     for (int chain = 0; chain < CHAINS; chain++) begin
