@@ -73,6 +73,13 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[56]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[56]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[56]}]
 
+# Left free in the flow, scan_en still never switches within a core cycle: it settles between
+# shift cycles of the 100 MHz tester clock, where sign-off holds it constant. Its setup paths at
+# 1 GHz, to the far partitions and across to pclk registers, are therefore left out of the flow.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # The resets are asynchronous and enter through their own two-flop synchronizers, so they keep
 # a bound of one period of their clock and no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]

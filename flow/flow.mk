@@ -31,6 +31,7 @@ define staged
 endef
 
 .PHONY: kit synth-bank floorplan-bank place-bank equiv-bank abstract-bank synth-slice floorplan-slice place-slice
+.PHONY: cts-bank route-bank final-bank cts-slice route-slice final-slice
 .PHONY: flow-bank flow-ci check-place-bad check-withdrawn check-withdrawn-bad check-floorplan-bank check-floorplan-slice check-floorplan-bad
 
 # kit
@@ -106,6 +107,50 @@ do-place-bank:
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_7_place_checks \
 	  PROJECT_SDC=$(BANK_SDC)
 
+# bank back end: clock tree, routing, fill, final DEF and GDS
+# It works on a copy of the placed database in a folder of its own, so that placement, which CI
+# runs again on every landing, never removes a routed database. The stock flow's 3_place.odb is
+# the database before our repair after placement, so the tree starts from that repair's output.
+
+BANK_BACKEND := $(BUILD_DIR)/ropc_bank/backend
+BANK_FINAL := $(BANK_BACKEND)/results/asap7/ropc_bank/base
+BANK_BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+  WORK_HOME=$(BANK_BACKEND) $(ORFS_SETTINGS) SYNTH_NETLIST_FILES=$(BANK_SYNTH)/ropc_bank.v
+CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl)
+ROUTE_SCRIPTS := $(TOOLS_DIR)/global_route.tcl
+PICTURE_SCRIPT := $(PROJECT_ROOT)/flow/scripts/picture.tcl
+
+cts-bank: place-bank
+	$(call staged,cts-bank,$(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_SDC) $(BANK_CONFIG) $(CTS_SCRIPTS),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-bank,$(BANK_FINAL)/4_cts.odb)
+
+do-cts-bank:
+	rm -rf $(BANK_BACKEND)
+	mkdir -p $(BANK_FINAL)
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/3_place.sdc $(BANK_FINAL)/
+	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_FINAL)/3_place.odb
+	$(BANK_BACKEND_ORFS) do-cts
+
+route-bank: cts-bank
+	$(call staged,route-bank,$(BANK_FINAL)/4_cts.odb $(BANK_CONFIG) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-route-bank,$(BANK_FINAL)/5_route.odb)
+
+do-route-bank:
+	rm -f $(BANK_FINAL)/5_* $(BANK_FINAL)/6_*
+	$(BANK_BACKEND_ORFS) do-route
+
+final-bank: route-bank
+	$(call staged,final-bank,$(BANK_FINAL)/5_route.odb $(BANK_CONFIG) $(PICTURE_SCRIPT),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-final-bank,$(BANK_FINAL)/6_final.gds)
+
+do-final-bank:
+	rm -f $(BANK_FINAL)/6_*
+	$(BANK_BACKEND_ORFS) do-finish
+	$(BANK_BACKEND_ORFS) do-gds
+	$(call PICTURE,$(BANK_RESULTS)/3_place.def,ropc_bank,$(BUILD_DIR)/ropc_bank/pictures/placed.png,$(KIT_DIR)/lef/fakeram_256x64.lef)
+	$(call PICTURE,$(BANK_FINAL)/6_final.def,ropc_bank,$(BUILD_DIR)/ropc_bank/pictures/routed.png,$(KIT_DIR)/lef/fakeram_256x64.lef)
+
+# layout picture of a DEF: $(1) DEF, $(2) top, $(3) PNG, $(4) macro LEFs
+PICTURE = mkdir -p $(dir $(3)) && PICTURE_DEF=$(1) PICTURE_PNG=$(3) PICTURE_LEFS='$(4)' KIT_DIR=$(KIT_DIR) \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PICTURE_SCRIPT) > $(3:.png=.log) 2>&1
+
 # bank equivalence, layout netlist against the RTL
 
 BANK_EQUIV := $(BUILD_DIR)/ropc_bank/equiv
@@ -148,24 +193,24 @@ flow-bank: check-floorplan-bank equiv-bank
 # their bad cases
 flow-ci: flow-bank check-withdrawn check-withdrawn-bad check-floorplan-bad check-place-bad
 
-# bank views for the top, from the placed partition, one corner a session
+# bank views for the top, from the routed partition, one corner a session
 
 BANK_VIEWS := $(BUILD_DIR)/ropc_bank/results
 
-abstract-bank: place-bank
-	$(call staged,abstract-bank,$(BANK_RESULTS)/3_place.def $(BANK_SDC) $(PROJECT_ROOT)/flow/scripts/abstract.tcl,$(TOOL_VERSIONS),do-abstract-bank,$(BANK_VIEWS)/ropc_bank_typical.lib)
+abstract-bank: final-bank
+	$(call staged,abstract-bank,$(BANK_FINAL)/6_final.odb $(BANK_FINAL)/6_final.spef $(BANK_SDC) $(PROJECT_ROOT)/flow/scripts/abstract.tcl,$(TOOL_VERSIONS),do-abstract-bank,$(BANK_VIEWS)/ropc_bank_typical.lib)
 
 # The views are written without the constraints' driving cells.
 do-abstract-bank:
 	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
 	grep -v set_driving_cell $(BANK_SDC) > $(BANK_VIEWS)/ropc_bank.views.sdc
 	for corner in slow fast typical; do \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=3_6_place_repair_timing ABSTRACT_DIR=$(BANK_VIEWS) \
+	  $(BANK_BACKEND_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \
 	    ABSTRACT_SDC=$(BANK_VIEWS)/ropc_bank.views.sdc || exit 1; \
 	done
 
-# top synthesis, with the partition as a black box timed by its placed view
+# top synthesis, with the partition as a black box timed by its routed view
 
 SLICE_RTL := $(RTL)/ropc_pkg.sv $(RTL)/ropc_blend_pkg.sv \
   $(filter-out $(RTL)/ropc_pkg.sv $(RTL)/ropc_blend_pkg.sv,$(wildcard $(RTL)/*.sv))
@@ -212,6 +257,42 @@ do-place-slice:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_7_place_checks \
 	  PROJECT_SDC=$(SLICE_SDC)
 
+# top back end, as the bank's
+
+SLICE_BACKEND := $(BUILD_DIR)/ropc_slice/backend
+SLICE_FINAL := $(SLICE_BACKEND)/results/asap7/ropc_slice/base
+SLICE_BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
+  WORK_HOME=$(SLICE_BACKEND) $(ORFS_SETTINGS) SYNTH_NETLIST_FILES=$(SLICE_SYNTH)/ropc_slice.v BANK_VIEWS=$(BANK_VIEWS) \
+  ADDITIONAL_GDS='$(BANK_FINAL)/6_final.gds'
+SLICE_LEFS := $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/ropc_bank.lef
+
+cts-slice: place-slice
+	$(call staged,cts-slice,$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_SDC) $(SLICE_CONFIG) $(CTS_SCRIPTS),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-slice,$(SLICE_FINAL)/4_cts.odb)
+
+do-cts-slice:
+	rm -rf $(SLICE_BACKEND)
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_place.sdc $(SLICE_FINAL)/
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_FINAL)/3_place.odb
+	$(SLICE_BACKEND_ORFS) do-cts
+
+route-slice: cts-slice
+	$(call staged,route-slice,$(SLICE_FINAL)/4_cts.odb $(SLICE_CONFIG) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-route-slice,$(SLICE_FINAL)/5_route.odb)
+
+do-route-slice:
+	rm -f $(SLICE_FINAL)/5_* $(SLICE_FINAL)/6_*
+	$(SLICE_BACKEND_ORFS) do-route
+
+final-slice: route-slice
+	$(call staged,final-slice,$(SLICE_FINAL)/5_route.odb $(SLICE_CONFIG) $(PICTURE_SCRIPT) $(PROJECT_ROOT)/flow/scripts/final_prepare.tcl $(BANK_FINAL)/6_final.gds,$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-final-slice,$(SLICE_FINAL)/6_final.gds)
+
+do-final-slice:
+	rm -f $(SLICE_FINAL)/6_*
+	$(SLICE_BACKEND_ORFS) do-finish
+	$(SLICE_BACKEND_ORFS) do-gds
+	$(call PICTURE,$(SLICE_RESULTS)/3_place.def,ropc_slice,$(BUILD_DIR)/ropc_slice/pictures/placed.png,$(SLICE_LEFS))
+	$(call PICTURE,$(SLICE_FINAL)/6_final.def,ropc_slice,$(BUILD_DIR)/ropc_slice/pictures/routed.png,$(SLICE_LEFS))
+
 check-floorplan-slice: place-slice
 	CHECK_LEFS=$(BANK_VIEWS)/ropc_bank.lef $(call CHECK_FLOORPLAN,$(SLICE_RESULTS)/3_place.def,$(SLICE_CONFIG))
 
@@ -219,7 +300,7 @@ check-floorplan-slice: place-slice
 
 # The build folder is a link, which the search does not enter, so its netlists and DEF are named.
 check-withdrawn:
-	$(PROJECT_ROOT)/scripts/check_withdrawn.sh $(PROJECT_ROOT) $(wildcard $(BUILD_DIR)/ropc_bank $(BUILD_DIR)/ropc_slice)
+	$(PROJECT_ROOT)/scripts/check_withdrawn.sh $(PROJECT_ROOT) $(wildcard $(KIT_DIR) $(BUILD_DIR)/ropc_bank $(BUILD_DIR)/ropc_slice)
 
 # The bad case, with the name written in at run time, must make the check fail.
 WITHDRAWN_CASE := $(BUILD_DIR)/withdrawn_case

@@ -4,9 +4,9 @@ design = "designs/ropc_bank.json"
 patience = 3
 
 [files]
-synth = "build/flow/ropc_bank/synth/ropc_bank.v"
-def = "build/flow/ropc_bank/layout/results/asap7/ropc_bank/base/6_final.def"
-gds = "build/flow/ropc_bank/layout/results/asap7/ropc_bank/base/6_final.gds"
+synth = "build/flow/ropc_bank/backend/results/asap7/ropc_bank/base/1_2_yosys.v"
+def = "build/flow/ropc_bank/backend/results/asap7/ropc_bank/base/6_final.def"
+gds = "build/flow/ropc_bank/backend/results/asap7/ropc_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"

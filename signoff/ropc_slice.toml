@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/ropc_slice/synth/ropc_slice.v"
-def = "build/flow/ropc_slice/layout/results/asap7/ropc_slice/base/6_final.def"
-gds = "build/flow/ropc_slice/layout/results/asap7/ropc_slice/base/6_final.gds"
+synth = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/1_2_yosys.v"
+def = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/6_final.def"
+gds = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "ropc_bank"
 lef = "build/flow/ropc_bank/results/ropc_bank.lef"
-gds = "build/flow/ropc_bank/layout/results/asap7/ropc_bank/base/6_final.gds"
+gds = "build/flow/ropc_bank/backend/results/asap7/ropc_bank/base/6_final.gds"
 lib = { slow = "build/flow/ropc_bank/results/ropc_bank_slow.lib", fast = "build/flow/ropc_bank/results/ropc_bank_fast.lib", typical = "build/flow/ropc_bank/results/ropc_bank_typical.lib" }
 
 [[inserted]]
@@ -50,9 +50,9 @@ reason = "request level of the four-phase handshake, pclk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_access.ack", "rst_n"]
+from = ["u_reg_access.ack"]
 to = ["u_apb_bridge.u_sync.stage1*"]
-reason = "acknowledge level and core reset state, clk to pclk"
+reason = "acknowledge level of the four-phase handshake, clk to pclk; the raw rst_n into the same synchronizer is the reset entry's"
 
 [[crossing]]
 scheme = "qualified"

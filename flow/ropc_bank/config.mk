@@ -54,3 +54,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# clock tree
+# LVT buffers from the root down, and a bound on skew, which the tree builder otherwise spends
+# on timing. Timing is repaired in the hook after the tree, once the constraints are read again
+# against the tree's mean arrival.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 35 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export PROJECT_SDC ?= $(SDC_FILE)
+
+# routing
+# Clock trunks run on M5 and M6, leaves from M4 up.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route.tcl
+export CLOCK_TRUNK_LAYERS = M5-M6

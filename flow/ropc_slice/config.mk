@@ -33,7 +33,10 @@ export CORE_AREA = 2.16 2.16 213.84 429.84
 export WEST_STRIP = 30.0
 export SOUTH_STRIP = 21.6
 export BANK_CHANNEL = 6.48
-export EAST_SRAM_OFFSET = 14.0
+# The SRAM column stands 27 um east of the partitions. At 14 um the eviction assembly and the
+# SRAM pins shared too narrow a lane, and global routing overflowed at the eviction buffer's
+# pins (142% of the tracks).
+export EAST_SRAM_OFFSET = 27.0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 3.24
 export MACRO_PLACE_HALO = 2 3.24
@@ -59,3 +62,22 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_top.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# clock tree
+# LVT buffers from the root down, and a bound on skew. The partitions are sinks whose timing
+# views carry their own insertion delay, so the tree reaches their clock pins that much earlier
+# than the top's registers.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export PROJECT_SDC ?= $(SDC_FILE)
+
+# routing
+# Clock trunks run on M5 to M7, leaves from M4 up.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route.tcl
+export CLOCK_TRUNK_LAYERS = M5-M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

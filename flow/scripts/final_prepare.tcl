@@ -1,0 +1,5 @@
+# Supply mesh layers for the drop analysis of the final report
+# The platform gives M8 and M9 no resistance, which stops that analysis (PSM-0021); these are
+# the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
