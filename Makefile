@@ -6,6 +6,7 @@ include flow/flow.mk
 -include tools/sim.mk
 
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 12
 BANK_PLACED_DEF = $(BANK_RESULTS)/3_place.def
 
 .PHONY: help ci model bench bench-bank bench-slice function-bank function-slice early-bank early-slice
@@ -27,23 +28,23 @@ model:
 bench: bench-bank bench-slice
 
 bench-bank:
-	$(SIGNOFF) run signoff/ropc_bank.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ropc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ropc_bank.bench
 
 bench-slice:
-	$(SIGNOFF) run signoff/ropc_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ropc_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ropc_slice.bench
 
 function-bank:
-	$(SIGNOFF) run signoff/ropc_bank.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ropc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ropc_bank.function
 
 function-slice:
-	$(SIGNOFF) run signoff/ropc_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ropc_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ropc_slice.function
 
 # constraints and taps before routing
 early-bank: place-bank
-	$(SIGNOFF) run signoff/ropc_bank.toml --early $(BANK_PLACED_DEF)
+	$(SIGNOFF) run signoff/ropc_bank.toml -j $(SIGNOFF_CORES) --early $(BANK_PLACED_DEF)
 
 early-slice: synth-slice
-	$(SIGNOFF) run signoff/ropc_slice.toml --early $(SLICE_SYNTH)/ropc_slice.v
+	$(SIGNOFF) run signoff/ropc_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_SYNTH)/ropc_slice.v
 
 # SLVT share at each level, and the bank at BLEND_PIXELS = 2
 SLVT_SHARE = SLVT_INPUT=$(1) SLVT_TOP=$(2) SLVT_LEFS='$(3)' KIT_DIR=$(KIT_DIR) \
@@ -68,3 +69,16 @@ slvt-bad:
 # outside CI; latency and rate misses are expected
 blend-pixels2:
 	$(PROJECT_ROOT)/scripts/blend_pixels2.sh $(PROJECT_ROOT)/build/checks/bp2
+
+# A platform with one more file that names the withdrawn shape; the kit set-up must stop on it.
+KIT_CASE := $(PROJECT_ROOT)/build/checks/kit_case
+
+.PHONY: kit-bad
+kit-bad:
+	@rm -rf $(KIT_CASE) && mkdir -p $(KIT_CASE)/platforms/asap7/lef
+	@echo "MACRO $$($(PROJECT_ROOT)/scripts/check_withdrawn.sh --name)" > $(KIT_CASE)/platforms/asap7/lef/sram_list.lef
+	@if FLOW_HOME=$(KIT_CASE) $(PROJECT_ROOT)/scripts/kit_setup.sh $(KIT_CASE)/asap7 > $(KIT_CASE).log 2>&1; then \
+	  echo "kit-bad: the kit set-up passed a platform that still names the withdrawn shape"; exit 1; \
+	else \
+	  echo "kit-bad: the kit set-up stopped on the bad case, as it must"; \
+	fi

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Fails if the withdrawn SRAM shape is named anywhere under the folders given: RTL, benches,
 # netlists, DEF, configurations and documents. Only the kit set-up script and this check may name it.
+# A build folder inside a given folder is skipped, and so are logs, which record the kit set-up
+# removing the shape; the flow names its netlist and DEF folders explicitly.
 set -euo pipefail
 
 withdrawn="fakeram_256x128"
@@ -15,7 +17,7 @@ here=$(realpath "$(dirname "$0")")
 found=""
 for folder in "$@"; do
   [ -d "$folder" ] || { echo "check_withdrawn: no folder $folder" >&2; exit 2; }
-  found+=$(grep -rIl --exclude-dir=.git -e "$withdrawn" -- "$(realpath "$folder")" \
+  found+=$(grep -rIl --exclude-dir=.git --exclude-dir=build --exclude="*.log" -e "$withdrawn" -- "$(realpath "$folder")" \
     | grep -v -x -e "$here/kit_setup.sh" -e "$here/check_withdrawn.sh" || true)
 done
 

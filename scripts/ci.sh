@@ -8,12 +8,24 @@ failed=0
 failures=()
 mkdir -p build/ci
 
+# The simulator's generated makefile can race on its precompiled header in a parallel build
+# ("PCH files were found, but they were invalid"). Such a step runs once more, and says so.
+build_race="PCH files were found, but they were invalid"
+
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  local status=0
+  "$@" >"$log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ] && grep -qs "$build_race" "$log"; then
+    echo "RETRY $name: the simulator's build raced on its precompiled header"
+    mv "$log" "$log.race"
+    status=0
+    "$@" >"$log" 2>&1 || status=$?
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
   else
@@ -29,7 +41,7 @@ step function-bank make function-bank
 step function-slice make function-slice
 
 # partition through global placement, equivalence, floorplan and placement checks with their bad cases
-step flow-bank make flow-ci
+step flow-bank make flow-ci kit-bad
 
 # own checks on the placed partition and the sources, each with its bad case
 step slvt-bank make slvt-bank slvt-bad
