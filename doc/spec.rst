@@ -658,3 +658,24 @@ The partition placed at 54.6% utilization in a core of 110.5 x 90.7 um (die 114.
 the top at 216 x 432 um, since four partitions of 95.0 um and three channels of 6.5 um take about
 425 um (R1, R2). At ``BLEND_PIXELS = 2`` the bank's latencies are 7 and 14 cycles and its rates 0.5
 and 0.125 quads a cycle (R3).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4045035``, whose last change widened the top's scan ports to 57
+chains. From here on an RTL change needs a reason from a report, a review or a failing test, and
+runs/ records it.
+
+The partition outline follows from 54% utilization. Placement and repair left 3,936 um2 of
+standard cells, taps included (R6), so 54% of the free core asks for 7,289 um2 beside the SRAMs'
+2,809 um2, 10,098 um2 in all. The core edges lie on multiples of 2.16 um, where rows (0.27 um) and
+M4 tracks (0.048 um) meet, so that the SRAMs stand flush with the north and south edges with their
+pins on track. The nearest such core is 110.5 x 90.7 um (10,023 um2, 54.6%). One step of 2.16 um
+in width moves utilization by 1.4 points, so this is the closest that the grid allows. With a
+2.16 um margin the partition's die is 114.8 x 95.0 um (``die_area_um2`` 10,911).
+
+The top follows from the partition. Four partitions of 95.0 um, three channels of 6.5 um, the
+south strip of 21.6 um and the core margins take about 425 um, so the top is 432 um tall and,
+twice as tall as wide, 216 um wide (``die_area_um2`` 93,312). The width holds the west strip of
+30 um, the partition column of 114.8 um and an east strip of about 67 um, which is wider than the
+first estimate of 55 um because the eviction buffer's column needed room at its pins (R8).

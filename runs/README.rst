@@ -87,6 +87,29 @@ committed says so.
      - not routed
      - 26,266 cells synthesized, 29,866 placed, 54.6%
      - `r6_ci_trial.rst`_
+   * - R7
+     - bank
+     - ``4045035`` RTL, ``dd9de79`` scripts
+     - whole sign-off
+     - +14.3
+     - 0
+     - +4.2
+     - 5 edges over reduced capacity, free tracks left
+     - 0
+     - 26,253 logic cells, die 10,911 um2
+     - `r7_bank_signoff.rst`_
+   * - R8
+     - top
+     - ``dd9de79``
+     - sign-off, stopped after gate simulation
+     - +3.6
+     - 0
+     - +9.7
+     - none after moving the SRAM column
+     - 0
+     - 52,458 logic cells, die 93,312 um2
+     - `r8_top_signoff.rst`_
+
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -94,3 +117,5 @@ committed says so.
 .. _r4_mutants.rst: r4_mutants.rst
 .. _r5_blend_tree.rst: r5_blend_tree.rst
 .. _r6_ci_trial.rst: r6_ci_trial.rst
+.. _r7_bank_signoff.rst: r7_bank_signoff.rst
+.. _r8_top_signoff.rst: r8_top_signoff.rst
