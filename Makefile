@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include tools/sim.mk
+include scripts/signoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
