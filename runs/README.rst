@@ -109,6 +109,17 @@ committed says so.
      - 0
      - 52,458 logic cells, die 93,312 um2
      - `r8_top_signoff.rst`_
+   * - R9
+     - both
+     - ``6737cca``
+     - CI: functions, bank placement, early checks
+     - +26.3 (bank placed)
+     - 0
+     - +3.2
+     - not routed in CI
+     - not routed in CI
+     - as R6
+     - `r9_ci.rst`_
 
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
@@ -119,3 +130,4 @@ committed says so.
 .. _r6_ci_trial.rst: r6_ci_trial.rst
 .. _r7_bank_signoff.rst: r7_bank_signoff.rst
 .. _r8_top_signoff.rst: r8_top_signoff.rst
+.. _r9_ci.rst: r9_ci.rst
