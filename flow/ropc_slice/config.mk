@@ -67,6 +67,10 @@ export TNS_END_PERCENT = 100
 # LVT buffers from the root down, and a bound on skew. The partitions are sinks whose timing
 # views carry their own insertion delay, so the tree reaches their clock pins that much earlier
 # than the top's registers.
+# The tree is the tree builder's, rooted at clk in the southwest corner, and not a designed trunk.
+# It reaches the four partition clock pins at 234 to 244 ps, inside the 280 ps budget. A first
+# designed trunk reached them at 342 ps and was dropped. A spine of placed buffers up the west
+# side of the partition column, tapped at each partition's clock pin height, is still open.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,14 +8,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells and mesh
 # Cut pitches keep the via arrays of M6 to M7 and M8 to M9 within the spacing rules of the deck.
+# M7 to M9 all have 0.4 ohm a square, so the drop into a partition is set by how far its current
+# runs along the thin M7 straps and the M8 straps before it meets M9. M8 crosses every M7 strap
+# each 10.8 um, and M9 stands on the M7 pitch beside each M7 strap. With M8 and M9 at 43.2 um the
+# partitions saw 4.8%. M7 keeps its 21.6 um pitch because it also carries the top's signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
