@@ -74,27 +74,29 @@ supplies to the slice's M9 straps with a drop that the GPU's own budget covers.
 Hand-off views
 --------------
 
-``make`` builds each view from the committed sources. No view is committed.
+``make handoff`` builds both levels from the committed sources and collects their views in
+``build/handoff/``. No view is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - target
-     - where
-   * - partition netlist and placed DEF
-     - ``make place-bank``
-     - ``build/flow/ropc_bank/``
-   * - partition LEF and Liberty (slow, fast, typical)
-     - ``make abstract-bank``
-     - ``build/flow/ropc_bank/results/``
-   * - top netlist and placed DEF
-     - ``make place-slice``
-     - ``build/flow/ropc_slice/``
-   * - constraints
-     - committed
-     - ``constraints/``
+     - partition (``ropc_bank/``)
+     - top (``ropc_slice/``)
+   * - GDS, with the partitions merged into the top
+     - ``ropc_bank.gds``
+     - ``ropc_slice.gds``
+   * - routed netlist and SPEF
+     - ``ropc_bank.v``, ``ropc_bank.spef``
+     - ``ropc_slice.v``, ``ropc_slice.spef``
+   * - abstract (LEF) and timing views (Liberty, one corner a session)
+     - ``ropc_bank.lef``, ``ropc_bank_{slow,fast,typical}.lib``
+     - not built
+   * - constraints by mode
+     - ``constraints/ropc_bank.{func,shift}.sdc``
+     - ``constraints/ropc_slice.{func,shift}.sdc``
 
-The routed databases, GDS and SPEF of both levels follow from the back-end
-stages once those are in the flow. Until then the views above rest on placed,
-not routed, layouts, and the timing in them is an estimate.
+The partition's timing views come from the routed partition with its final SPEF, written from
+the constraints without their driving cells. The SRAMs' views are typical-only, so every timing
+figure that rests on them is an estimate. The slice has no abstract of its own yet, so the GPU
+must read its netlist and SPEF for timing.

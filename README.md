@@ -49,6 +49,9 @@ targets:
 | `make bench` | both testbenches through the sign-off command (`lock`, `design`, `bench`) |
 | `make place-bank` | partition from RTL through synthesis, floorplan, scan and global placement |
 | `make place-slice` | top through placement, with the partition's views |
+| `make final-bank`, `make final-slice` | each level through clock tree, routing, fill and GDS |
+| `make handoff` | GDS, netlists, SPEF, the partition's LEF and Liberty, and the SDC in `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels, then the project's own checks |
 | `make equiv-bank` | the placed partition netlist proved equal to the RTL |
 | `make early-bank`, `make early-slice` | the sign-off command's early checks on each level |
 | `make model` | the protocol models (outside CI, needs Debian's `rumur`) |
