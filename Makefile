@@ -88,15 +88,15 @@ kit-bad:
 HANDOFF := $(PROJECT_ROOT)/build/handoff
 
 .PHONY: handoff
-handoff: final-bank abstract-bank final-slice
+handoff: final-bank abstract-bank final-slice eco-slice
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ropc_bank $(HANDOFF)/ropc_slice $(HANDOFF)/constraints
 	cp $(BANK_FINAL)/6_final.gds $(HANDOFF)/ropc_bank/ropc_bank.gds
 	cp $(BANK_FINAL)/6_final.v $(HANDOFF)/ropc_bank/ropc_bank.v
 	cp $(BANK_FINAL)/6_final.spef $(HANDOFF)/ropc_bank/ropc_bank.spef
 	cp $(BANK_VIEWS)/ropc_bank.lef $(BANK_VIEWS)/ropc_bank_slow.lib $(BANK_VIEWS)/ropc_bank_fast.lib \
 	  $(BANK_VIEWS)/ropc_bank_typical.lib $(HANDOFF)/ropc_bank/
-	cp $(SLICE_FINAL)/6_final.gds $(HANDOFF)/ropc_slice/ropc_slice.gds
-	cp $(SLICE_FINAL)/6_final.v $(HANDOFF)/ropc_slice/ropc_slice.v
-	cp $(SLICE_FINAL)/6_final.spef $(HANDOFF)/ropc_slice/ropc_slice.spef
+	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/ropc_slice/ropc_slice.gds
+	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/ropc_slice/ropc_slice.v
+	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/ropc_slice/ropc_slice.spef
 	cp $(PROJECT_ROOT)/constraints/*.sdc $(HANDOFF)/constraints/
 	@echo "handoff: views in $(HANDOFF)"

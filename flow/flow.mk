@@ -314,3 +314,4 @@ check-withdrawn-bad:
 	else \
 	  echo "check-withdrawn-bad: the check failed on the bad case, as it must"; \
 	fi
+include $(PROJECT_ROOT)/flow/eco.mk

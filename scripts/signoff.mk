@@ -154,7 +154,7 @@ own-checks:
 signoff:
 	@mkdir -p $(OWN_CHECKS)/logs
 	@start=$$(date +%s); failed=; \
-	if ! $(LEVEL_MAKE) final-bank abstract-bank final-slice > $(OWN_CHECKS)/logs/flow.log 2>&1; then \
+	if ! $(LEVEL_MAKE) final-bank abstract-bank final-slice eco-slice > $(OWN_CHECKS)/logs/flow.log 2>&1; then \
 	  tail -20 $(OWN_CHECKS)/logs/flow.log; \
 	  echo "SIGNOFF SUMMARY: FAIL, the flow stopped before GDS (log in $(OWN_CHECKS)/logs/flow.log), nothing was signed off"; \
 	  exit 1; \

@@ -3,10 +3,14 @@ include = "signoff/ropc_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final layout: the hold ECO on the routed top (-D stage_dir names another, such as the back end's own).
+[vars]
+stage_dir = "build/flow/ropc_slice/eco"
+
 [files]
 synth = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/1_2_yosys.v"
-def = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/6_final.def"
-gds = "build/flow/ropc_slice/backend/results/asap7/ropc_slice/base/6_final.gds"
+def = "$stage_dir/6_final.def"
+gds = "$stage_dir/6_final.gds"
 
 [[mode]]
 name = "func"
