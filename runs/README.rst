@@ -120,6 +120,50 @@ committed says so.
      - not routed in CI
      - as R6
      - `r9_ci.rst`_
+   * - R10
+     - bank
+     - ``e642069``
+     - whole sign-off, recorded
+     - +13.3
+     - 0
+     - +7.0
+     - edges over reduced capacity only, free tracks left
+     - 0
+     - 26,253 logic cells, die 10,911 um2
+     - `r10_bank_record.rst`_
+   * - R11
+     - top
+     - ``2b11a0f``
+     - whole sign-off after the hold ECO, recorded
+     - +12.5
+     - 0
+     - +9.6
+     - 69 edges over reduced capacity, free tracks left
+     - 0
+     - 49,223 placed cells, die 93,312 um2
+     - `r11_top_final.rst`_
+   * - R12
+     - bank
+     - ``2b11a0f``
+     - whole sign-off, clean pending list
+     - see record
+     - see record
+     - see record
+     - as R10
+     - as R10
+     - as R10
+     - `r12_bank_final.rst`_
+   * - R13
+     - both
+     - ``2b11a0f``
+     - own checks on the final layouts
+     - +7.2 (flat)
+     - 0
+     - +6.7 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - `r13_own_checks.rst`_
 
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
@@ -131,3 +175,7 @@ committed says so.
 .. _r7_bank_signoff.rst: r7_bank_signoff.rst
 .. _r8_top_signoff.rst: r8_top_signoff.rst
 .. _r9_ci.rst: r9_ci.rst
+.. _r10_bank_record.rst: r10_bank_record.rst
+.. _r11_top_final.rst: r11_top_final.rst
+.. _r12_bank_final.rst: r12_bank_final.rst
+.. _r13_own_checks.rst: r13_own_checks.rst

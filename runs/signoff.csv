@@ -1,0 +1,19 @@
+name,figure,value
+ropc_bank,bench_cycles,5184
+ropc_bank,bench_expanded_quads_per_cycle,0.25
+ropc_bank,bench_hit_latency_cycles,4
+ropc_bank,bench_quads_per_cycle,1
+ropc_bank,bench_window_end_ns,2920.5
+ropc_bank,bench_window_start_ns,921.5
+ropc_bank,cell_area_um2,4036.31
+ropc_bank,core_area_um2,10023.1
+ropc_bank,die_area_um2,10911
+ropc_bank,excepted_endpoints,0
+ropc_bank,exceptions,2
+ropc_bank,hold_slack_ns,0.00696
+ropc_bank,period_ns,1
+ropc_bank,power_mw,34.5212
+ropc_bank,setup_slack_ns,0.013332
+ropc_bank,synth_cells,26262
+ropc_bank,timed_endpoints,10904
+ropc_bank,wire_length_um,192067

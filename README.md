@@ -15,29 +15,40 @@ The picture is drawn by `flow/scripts/picture.tcl` at `make final-slice` (run R8
 
 ## Status
 
-The design is **not signed off**. The bank partition passes every check of the sign-off command
-but `record`; the top fails the static IR drop limit and is being re-run. Open items are listed
-in `signoff/pending` and `tb/pending`, and the runs behind every figure are in
-[runs/README.rst](runs/README.rst). The RTL is frozen (see the specification, RTL freeze).
+The design is **not signed off**. Every check of the sign-off command has passed on both levels
+(runs R10 and R11), but no single run of the top has yet ended in SIGNOFF PASS: its last run read a
+pending list that still held two rows which that run then cleared, so its verdict was FAIL on
+that bookkeeping alone. `make signoff` has not yet been run end to end from a clean checkout. The
+pending list is empty, since no check fails, and the runs behind every figure are in
+[runs/README.rst](runs/README.rst) with their commits. The RTL is frozen at `4045035` (see the
+specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R7, bank bench |
-| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R7 |
-| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R7 |
-| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R8, slice bench |
-| withdrawn 256x128 shape | appears nowhere | none found | R6, CI |
-| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +14.3 ps, top +3.6 ps | R7, R8 |
-| hold at SS and FF, 8 ps | slack at least 0 | bank +4.2 ps (FF), top +9.7 ps (FF) | R7, R8 |
+| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R9, R10 (bank bench) |
+| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R9, R10 |
+| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R9, R10 |
+| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R9, R11 (slice bench) |
+| withdrawn 256x128 shape | appears nowhere | none found; the kit set-up stops on a platform that names it | R9 |
+| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +12.5 ps, flat across levels +7.2 ps | R10, R11, R13 |
+| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +9.6 ps (FF), flat +6.7 ps (FF) | R10, R11, R13 |
 | SLVT share at each level | at most 28% | bank 18.5%, top 0.2% | R7, R8 |
-| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 16 ps | R7 |
-| top clock to partition pins | 280 ps | 234 to 244 ps | R8 |
-| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R6 |
-| channels between partitions | at most 12 um | 6.5 um | R2 |
-| static IR drop | 3% a rail (1.0% partition, 2.0% top) | bank 0.54%; top 4.80% VDD, 3.77% VSS (fails) | R7, R8 |
-| cells | 24,000 partition, 15,000 top (estimates) | 26,266 and 32,078 after synthesis | R6 |
-| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 28 and 18 | R4 |
-| coverage | 90% of lines and branches | bank 100% and 98.9%; slice passed | R7, R8 |
+| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R10 |
+| top clock to the partition pins | 280 ps | 245 to 254 ps (layout of R8) | R8 |
+| slice insertion delay and skew | 595 ps and 100 ps | 464 ps and 39 ps (layout of R8) | R8 |
+| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R9 |
+| channels between partitions | at most 12 um | 6.48 um | R8 |
+| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS, 2.13% summed | R10, R11 |
+| cells | 24,000 partition, 15,000 top (estimates) | 26,266 and 32,078 after synthesis | R6, R9 |
+| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 28 and 18 | R4, R9 |
+| coverage | 90% of lines and branches | bank 100% and 100%, slice passed | R9, R10 |
+
+Figures that rest on the SRAMs rest on typical-only views and are estimates.
+
+Open: a whole run of the top with the cleaned pending list, `make signoff` from a clean checkout,
+a designed clock trunk at the top (the tree builder's tree, rooted at the southwest corner and
+balanced on the partition views, is used now), and about 8,850 hold buffers at the top of which
+most are one delay cell more than sign-off needs (R11).
 
 ## Using the repository
 
