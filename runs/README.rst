@@ -145,10 +145,10 @@ committed says so.
    * - R12
      - bank
      - ``2b11a0f``
-     - whole sign-off, clean pending list
-     - see record
-     - see record
-     - see record
+     - whole sign-off, clean pending list: SIGNOFF PASS
+     - +13.3
+     - 0
+     - +7.0
      - as R10
      - as R10
      - as R10

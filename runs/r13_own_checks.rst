@@ -21,9 +21,14 @@ Flat timing across both levels, with each partition copy's SPEF read under its i
    * - func, FF
      - +246.9
      - +6.7
+   * - shift, SS
+     - +755.4
+     - +26.6
 
-Shift mode at SS and FF and the slice clock check were still running when this record was
-written; their results are not part of it.
+Shift mode at FF and the slice clock check on these layouts were still running when this record
+was written; their results are not part of it. On the layouts of R8 the slice clock check gave an
+insertion delay of 464 ps and a skew of 39 ps across the slice, and partition pins at 245 to
+254 ps.
 
 Summed IR drop, read from the two runs' IR reports by hand (``scripts/ir_sum.py`` needs the top's
 report.json, which R11 had not written yet), partition R10 plus top R11, limit 3% a rail: VDD 0.41% + 1.72% = 2.13%, VSS

@@ -15,10 +15,10 @@ The picture is drawn by `flow/scripts/picture.tcl` at `make final-slice` (run R8
 
 ## Status
 
-The design is **not signed off**. Every check of the sign-off command has passed on both levels
-(runs R10 and R11), but no single run of the top has yet ended in SIGNOFF PASS: its last run read a
-pending list that still held two rows which that run then cleared, so its verdict was FAIL on
-that bookkeeping alone. `make signoff` has not yet been run end to end from a clean checkout. The
+The design is **not signed off**. The bank partition is: its run R12 ended in SIGNOFF PASS. Every
+check of the sign-off command has also passed on the top (R11), but no run of the top has yet
+ended in SIGNOFF PASS: its last run read a pending list that still held two rows which that run
+then cleared, so its verdict was FAIL on that bookkeeping alone. `make signoff` has not yet been run end to end from a clean checkout. The
 pending list is empty, since no check fails, and the runs behind every figure are in
 [runs/README.rst](runs/README.rst) with their commits. The RTL is frozen at `4045035` (see the
 specification, RTL freeze).
