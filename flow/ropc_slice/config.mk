@@ -64,23 +64,35 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
-# LVT buffers from the root down, and a bound on skew. The partitions are sinks whose timing
-# views carry their own insertion delay, so the tree reaches their clock pins that much earlier
-# than the top's registers.
-# The tree is the tree builder's, rooted at clk in the southwest corner, and not a designed trunk.
-# It reaches the four partition clock pins at 234 to 244 ps, inside the 280 ps budget. A first
-# designed trunk reached them at 342 ps and was dropped. A spine of placed buffers up the west
-# side of the partition column, tapped at each partition's clock pin height, is still open.
+# LVT buffers from the root down, and a bound on skew. The tree builder builds the tree of the
+# top's own registers from clk in the southwest corner. The partition clock pins are held off it
+# and get a trunk of their own (cts_repair_top.tcl): a spine up the west side of the partition
+# column, 3 um west of the pins, to a split midway between the middle partitions, and from there
+# a branch of the same number of buffers to each pin. Buffers at the root would delay the trunk
+# until the pins are reached at the top registers' mean arrival less the partition's insertion
+# delay at SS (196 ps in R10), so that the registers on both sides of a partition pin are clocked
+# together; with 3 spine and 2 branch buffers the trunk needs none (R14).
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare_top.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair_top.tcl
+export TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export TRUNK_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export TRUNK_PAD_CELL = BUFx6f_ASAP7_75t_L
+export TRUNK_STEP = 60
+export TRUNK_BRANCH_STAGES = 2
+export TRUNK_PIN_GAP = 3.0
+export TRUNK_ROOT_RISE = 15
+export TRUNK_PAD_STEP = 20
+export TRUNK_PADS_MAX = 12
+export TRUNK_CORNER = slow
+export PARTITION_CLOCK_INSERTION = 196
 export PROJECT_SDC ?= $(SDC_FILE)
 
 # routing
 # Clock trunks run on M5 to M7, leaves from M4 up.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route_top.tcl
 export CLOCK_TRUNK_LAYERS = M5-M7
 
 # final report

@@ -1,4 +1,4 @@
-# Hold ECO on the routed top
+# Setup and hold ECO on the routed top
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_start.odb
@@ -34,6 +34,13 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Setup first, on the few ends still short after detailed routing: these are scan outputs of
+# the far partitions, whose 400 ps output budget in func mode leaves 350 um of wire to the south
+# edge little room. The repair sizes and buffers the failing paths alone.
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
 
 # Hold by one LVT delay cell in front of each end short of the margin, for up to three rounds.
 # repair_timing -hold was tried here first: for six ends it swapped 1,244 port buffers and added
