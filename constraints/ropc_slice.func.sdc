@@ -47,7 +47,7 @@ set_output_delay {*}$core -min 0 $blend_outputs
 
 # L2 write, read request and read data channels
 set l2_inputs [get_ports {l2w_credit l2r_credit l2d_valid l2d_id* l2d_data*}]
-set l2_outputs [get_ports {l2w_valid l2w_addr* l2w_data* l2r_valid l2r_addr* l2r_id* l2d_credit}]
+set l2_outputs [get_ports {l2w_valid l2w_addr* l2w_data* l2w_mode* l2r_valid l2r_addr* l2r_id* l2d_credit}]
 set_input_delay {*}$core -max 500 $l2_inputs
 set_input_delay {*}$core -min 0 $l2_inputs
 set_output_delay {*}$core -max 550 $l2_outputs

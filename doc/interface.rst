@@ -81,6 +81,11 @@ Slice ports
      - out
      - 512
      - plane
+   * - ``l2w_mode``
+     - out
+     - 2
+     - mode of the write-back that the plane belongs to, 2'b01 REDUCED (plane 0 only) or
+       2'b10 EXPANDED (planes 0 to 3)
    * - ``l2w_credit``
      - in
      - 1
@@ -180,8 +185,9 @@ Blend ports
 
 A port takes a quad at an edge where valid and ready are both 1. Ready is low
 while the core is in reset, during the mode clear after reset (256 cycles), and
-whenever the two-entry skid buffer is full, which it soon is while a Flush or
-Clear holds back the grants. A quad counts in QUADS when it is taken. The blend state index
+while a Flush or Clear runs, and whenever the two-entry skid buffer is full.
+Every quad taken before ready falls for a Flush or Clear takes effect before the
+command, and its write-back is part of the Flush. A quad counts in QUADS when it is taken. The blend state index
 is resolved in the cycle of the ordering check, so a request uses the
 BLEND_STATE and CONST_COLOR values present at that check.
 
@@ -315,7 +321,7 @@ handshake. An unmapped or misaligned address completes with PSLVERR = 1, reads
      - CLEAR_COLOR
      - RW
      - 0
-     - color of CLEAR tiles
+     - color that the next Clear gives every tile
    * - 0x010
      - SURFACE_BASE
      - RW
@@ -356,7 +362,10 @@ The reset value of BLEND_STATE is write mask 4'hF with blending disabled, so a
 request writes its source color.
 
 FLUSH_BUSY falls only when every bank is idle, the eviction buffer is empty and
-every write credit is back. IDLE is 1 when no request is in the slice, no fill
+every write credit is back, so the whole surface is visible in L2 when software
+reads it low. A CLEAR tile is filled with the CLEAR_COLOR value of the last
+Clear that ran (0 after a core reset), so writing CLEAR_COLOR recolors nothing
+until the next Clear. Clear takes the value present when it starts. IDLE is 1 when no request is in the slice, no fill
 or write-back is in progress, the eviction buffer is empty and every credit is
 back. A write with both CONTROL bits set starts Flush only.
 

@@ -1,6 +1,7 @@
 // Flush and clear sequencing, and the mode clear after core reset.
-// A command stops the grants, waits until every table count is zero and the eviction
-// and fill path is idle, pulses the banks, and waits for their busy flags. Flush then
+// A command drops ready on every port and keeps granting until the skid buffers, the
+// table counts and the eviction and fill path are empty, so every quad accepted before it
+// takes effect first. It then pulses the banks and waits for their busy flags. Flush then
 // waits for the write-backs to reach L2; Clear also rewrites every tile mode as CLEAR.
 // After core reset the ports stay not ready until the first mode clear has finished.
 module ropc_ctl_seq (
@@ -21,7 +22,8 @@ module ropc_ctl_seq (
   output logic       modes_clear,
   output logic       flush_busy,
   output logic       clear_busy,
-  output logic       idle
+  output logic       idle,
+  output logic       clear_taken
 );
 
   typedef enum logic [2:0] {
@@ -65,10 +67,11 @@ module ropc_ctl_seq (
           if (flush_start || clear_start) begin
             state_q <= DRAIN;
             flush_q <= flush_start;
+            wait_q  <= '0;
           end
         end
         DRAIN: begin
-          if (table_empty && path_idle) begin
+          if (waited && ports_empty && table_empty && path_idle) begin
             state_q     <= BANKS;
             wait_q      <= '0;
             ctl_flush   <= flush_q;
@@ -90,8 +93,11 @@ module ropc_ctl_seq (
     end
   end
 
-  assign stall     = (state_q != READY);
-  assign port_hold = (state_q == START);
+  // A port can still accept in the first cycle of DRAIN, because ready comes from a flop.
+  // The wait of three cycles covers that quad.
+  assign stall       = (state_q != READY) & (state_q != DRAIN);
+  assign port_hold   = (state_q != READY);
+  assign clear_taken = (state_q == READY) & clear_start & ~flush_start;
 
   // status
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module ropc_evict_buffer (
   input  logic [3:0][511:0] plane_data,
   input  logic [3:0][11:0]  plane_tile,
   input  logic [3:0][1:0]   plane_index,
+  input  logic [3:0]        plane_expanded,
   output logic [3:0]        plane_written,
   input  logic [13:0]       match_tile,
   output logic              tile_held,
@@ -20,6 +21,7 @@ module ropc_evict_buffer (
   output logic              l2w_valid,
   output logic [31:0]       l2w_addr,
   output logic [511:0]      l2w_data,
+  output logic [1:0]        l2w_mode,
   input  logic              l2w_credit,
   output logic              writeback_idle
 );
@@ -36,11 +38,11 @@ module ropc_evict_buffer (
   logic        read_last;
   logic        data_phase;
   logic        credit_back;
-  logic [15:0] read_entry;
+  logic [16:0] read_entry;
   logic [1:0]  bank_priority;
   logic [63:0] slot_valid;
   logic [63:0] slot_match;
-  logic [15:0] slot_entry [64];
+  logic [16:0] slot_entry [64];
 
   // write arbitration
   logic [3:0] eligible;
@@ -106,11 +108,11 @@ module ropc_evict_buffer (
     .rdata (buffer_rdata[511:256])
   );
 
-  // slot table entries {tile, plane}
+  // slot table entries {expanded, tile, plane}
   for (genvar s = 0; s < 64; s++) begin : g_slot
     logic        slot_load;
     logic        slot_clk;
-    logic [15:0] slot_word;
+    logic [16:0] slot_word;
 
     assign slot_load = write_go & (write_pointer == s[5:0]);
 
@@ -122,7 +124,7 @@ module ropc_evict_buffer (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_word <= {plane_tile[write_bank], write_bank, plane_index[write_bank]};
+      slot_word <= {plane_expanded[write_bank], plane_tile[write_bank], write_bank, plane_index[write_bank]};
     end
 
     assign slot_entry[s] = slot_word;
@@ -201,7 +203,8 @@ module ropc_evict_buffer (
 
   always_ff @(posedge l2w_clk) begin
     l2w_data <= buffer_rdata;
-    l2w_addr <= surface_base + {10'd0, read_entry, 6'd0};
+    l2w_addr <= surface_base + {10'd0, read_entry[15:0], 6'd0};
+    l2w_mode <= {read_entry[16], ~read_entry[16]};
   end
 
 endmodule

@@ -25,6 +25,7 @@ module ropc_evict_fill (
   output logic              l2w_valid,
   output logic [31:0]       l2w_addr,
   output logic [511:0]      l2w_data,
+  output logic [1:0]        l2w_mode,
   input  logic              l2w_credit,
   output logic              l2r_valid,
   output logic [31:0]       l2r_addr,
@@ -50,6 +51,7 @@ module ropc_evict_fill (
   logic [3:0][11:0]  plane_tile;
   logic [3:0][1:0]   plane_index;
   logic [3:0][1:0]   plane_mode;
+  logic [3:0]        plane_expanded;
   logic [3:0]        update_pending;
   logic [13:0]       match_tile;
   logic              tile_held;
@@ -79,6 +81,8 @@ module ropc_evict_fill (
       .plane        (plane_index[b]),
       .mode         (plane_mode[b])
     );
+
+    assign plane_expanded[b] = (plane_mode[b] == ropc_pkg::MODE_EXPANDED);
   end
 
   ropc_evict_buffer u_buffer (
@@ -90,6 +94,7 @@ module ropc_evict_fill (
     .plane_data     (plane_data),
     .plane_tile     (plane_tile),
     .plane_index    (plane_index),
+    .plane_expanded (plane_expanded),
     .plane_written  (plane_written),
     .match_tile     (match_tile),
     .tile_held      (tile_held),
@@ -97,6 +102,7 @@ module ropc_evict_fill (
     .l2w_valid      (l2w_valid),
     .l2w_addr       (l2w_addr),
     .l2w_data       (l2w_data),
+    .l2w_mode       (l2w_mode),
     .l2w_credit     (l2w_credit),
     .writeback_idle (writeback_idle)
   );

@@ -17,11 +17,14 @@ module ropc_regfile (
   input  logic            flush_busy,
   input  logic            clear_busy,
   input  logic            idle,
+  input  logic            clear_taken,
+  input  logic            clear_applied,
   input  logic [3:0]      hit_event,
   input  logic [3:0]      miss_event,
   input  logic [3:0]      evict_event,
   input  logic [3:0]      quad_event,
   output logic [31:0]     clear_color,
+  output logic [31:0]     fill_color,
   output logic [31:0]     surface_base,
   output logic [31:0]     const_color,
   output logic [7:0][26:0] blend_state
@@ -108,6 +111,43 @@ module ropc_regfile (
       surface_base <= '0;
     end else begin
       surface_base <= access_wdata;
+    end
+  end
+
+  // Fills take the color of the last Clear that ran, not the register, so a write to CLEAR_COLOR
+  // recolors no tile until the next Clear. The color is taken when the Clear is accepted and
+  // applied when its mode clear starts, because fills of tiles cleared earlier run in between.
+  logic [31:0] taken_color;
+  logic        taken_color_clk;
+  logic        fill_color_clk;
+
+  ropc_clock_gate u_taken_color_gate (
+    .clk     (clk),
+    .enable  (clear_taken | rst),
+    .test_en (scan_en),
+    .gclk    (taken_color_clk)
+  );
+
+  ropc_clock_gate u_fill_color_gate (
+    .clk     (clk),
+    .enable  (clear_applied | rst),
+    .test_en (scan_en),
+    .gclk    (fill_color_clk)
+  );
+
+  always_ff @(posedge taken_color_clk) begin
+    if (rst) begin
+      taken_color <= '0;
+    end else begin
+      taken_color <= clear_color;
+    end
+  end
+
+  always_ff @(posedge fill_color_clk) begin
+    if (rst) begin
+      fill_color <= '0;
+    end else begin
+      fill_color <= taken_color;
     end
   end
 

@@ -46,6 +46,7 @@ module ropc_slice (
   output logic         l2w_valid,
   output logic [31:0]  l2w_addr,
   output logic [511:0] l2w_data,
+  output logic [1:0]   l2w_mode,
   input  logic         l2w_credit,
   output logic         l2r_valid,
   output logic [31:0]  l2r_addr,
@@ -146,6 +147,7 @@ module ropc_slice (
 
   // registers
   logic [31:0]      clear_color;
+  logic [31:0]      fill_color;
   logic [31:0]      surface_base;
   logic [31:0]      const_color;
   logic [7:0][26:0] blend_state;
@@ -422,6 +424,7 @@ module ropc_slice (
     .l2w_valid      (l2w_valid),
     .l2w_addr       (l2w_addr),
     .l2w_data       (l2w_data),
+    .l2w_mode       (l2w_mode),
     .l2w_credit     (l2w_credit),
     .l2r_valid      (l2r_valid),
     .l2r_addr       (l2r_addr),
@@ -431,7 +434,7 @@ module ropc_slice (
     .l2d_id         (l2d_id),
     .l2d_data       (l2d_data),
     .l2d_credit     (l2d_credit),
-    .clear_color    (clear_color),
+    .clear_color    (fill_color),
     .surface_base   (surface_base),
     .modes_clear    (modes_clear),
     .modes_busy     (modes_busy),
@@ -445,6 +448,7 @@ module ropc_slice (
   logic flush_busy;
   logic clear_busy;
   logic slice_idle;
+  logic clear_taken;
 
   ropc_ctl_seq u_ctl_seq (
     .clk            (clk),
@@ -464,7 +468,8 @@ module ropc_slice (
     .modes_clear    (modes_clear),
     .flush_busy     (flush_busy),
     .clear_busy     (clear_busy),
-    .idle           (slice_idle)
+    .idle           (slice_idle),
+    .clear_taken    (clear_taken)
   );
 
   // APB bridge and register access
@@ -538,11 +543,14 @@ module ropc_slice (
     .flush_busy   (flush_busy),
     .clear_busy   (clear_busy),
     .idle         (slice_idle),
+    .clear_taken  (clear_taken),
+    .clear_applied (modes_clear),
     .hit_event    (hit_event),
     .miss_event   (miss_event),
     .evict_event  (evict_event),
     .quad_event   (port_accept),
     .clear_color  (clear_color),
+    .fill_color   (fill_color),
     .surface_base (surface_base),
     .const_color  (const_color),
     .blend_state  (blend_state)
