@@ -145,15 +145,17 @@ any order (same word, sparse quads, interleaved streams).
 An expanded quad runs as four micro-ops, one plane each, through T in four
 consecutive cycles, and writes at edges e0+4 to e0+7. Its reads alternate halves.
 The first read takes the half opposite to the write in W when W holds a
-fixed-half write (an expanded or partial micro-op), and plane 0 first
-otherwise, so the plane order is 0, 1, 2, 3 or 1, 0, 3, 2. The distance from
+fixed-half write (an expanded or partial micro-op), and half 1 otherwise. Since
+plane ``p`` of quad ``q`` lies in half ``p[0] ^ q[0]``, the plane order is 0, 1, 2, 3
+or 1, 0, 3, 2. For example, an expanded quad 0 that enters an empty pipeline
+reads and writes planes 1, 0, 3, 2, in halves 1, 0, 1, 0. The distance from
 read to write is three cycles, which is odd, so an expanded quad never meets
 its own writes.
 
 A request whose coverage is partial in some pixel expands its quad when that
 quad is reduced, and only that quad. Its reduced word is read once into a hold register, blended sample by
 sample into four planes and written at edges e0+4 to e0+7 (sample ``s`` to plane
-``s``, in that order). Its expanded bit is set when its first micro-op leaves T,
+``s``), in the plane order of an expanded quad. Its expanded bit is set when its first micro-op leaves T,
 so a later request to that quad in T already runs as an expanded quad. A quad
 whose coverage is all or nothing in every pixel stays reduced. The other quads
 of the line keep their mode.
@@ -311,14 +313,36 @@ Flush and clear
 ~~~~~~~~~~~~~~~
 
 A write of 1 to CONTROL.FLUSH or CONTROL.CLEAR starts the command, unless one is
-running. The top stops granting, waits until every count is zero and the
-eviction and fill path is idle, pulses ``ctl_flush`` or ``ctl_clear`` to all
-banks and waits until ``ctl_busy`` is low (it ignores ``ctl_busy`` for the first
-3 cycles). Flush then waits until the eviction buffer is empty and every write
-credit is back. Clear then writes CLEAR into all 16K modes (256 cycles). Clear
-supersedes the write-backs still pending in the buffer for the mode lookup. They
-still go out to L2, and a later fill of such a tile waits for them and then
-reads CLEAR from the store. The ports are stalled while either command runs.
+running. The top drops ``ready`` on every port and goes on granting until the
+skid buffers are empty, every count is zero and the eviction and fill path is
+idle (at least 3 cycles, because a port can still take a quad in the first
+cycle). Every quad taken before ready fell, including one that waits for its
+fill, so takes effect before the command. The top then pulses ``ctl_flush`` or
+``ctl_clear`` to all banks and waits until ``ctl_busy`` is low (it ignores
+``ctl_busy`` for the first 3 cycles). Flush then waits until the eviction buffer
+is empty and every write credit is back, and FLUSH_BUSY stays high until then,
+so software that sees it low finds the whole surface in L2. Clear then writes
+CLEAR into all 16K modes (256 cycles). Clear supersedes the write-backs still
+pending in the buffer for the mode lookup. They still go out to L2, and a later
+fill of such a tile waits for them and then reads CLEAR from the store. Ready
+stays low while either command runs.
+
+A CLEAR tile means that its samples hold the color of the Clear that was run,
+so fills use a fill color rather than the CLEAR_COLOR register. The register is
+copied when a Clear is accepted and the copy becomes the fill color when the
+mode clear of that Clear starts, because fills of tiles cleared by the previous
+Clear may still run while it drains. After a core reset both are 0, like the
+register. For example, software clears to red, draws, and then writes blue to
+CLEAR_COLOR for the next frame. An untouched tile that misses now still fills
+red, and only the next Clear makes blue the fill color.
+
+Every plane on ``l2w_`` carries ``l2w_mode``, the mode of its write-back
+(REDUCED with plane 0 alone, EXPANDED with planes 0 to 3), so a reader of the
+surface in L2 can tell a reduced tile from an expanded one whose planes 1 to 3
+are stale. The eviction buffer keeps one expanded bit a slot for it. A Clear
+writes nothing to L2, so a cleared tile keeps its old planes and mode in L2
+until it is written back again. A reader outside the slice must therefore not
+read a tile that was cleared and not drawn since.
 
 Register file
 ~~~~~~~~~~~~~
@@ -350,7 +374,10 @@ through its own synchronizer of ``rst_n``, and while it does, a pending access
 completes with PSLVERR and a new access completes with PSLVERR at once. For the first
 64 core cycles after its reset the core side answers every request with an
 error and runs none, because the pclk side can see a short core reset up to
-three pclk periods late and may already have failed that access (DR-5). The
+three pclk periods late and may already have failed that access (DR-5). A pulse
+shorter than a pclk period may never reach the pclk side at all. A request that
+the core had not run before such a pulse then ends with PSLVERR from the core
+side and is never run, and one that it had run ended OKAY before the reset. The
 core registers return to their reset values.
 
 An APB reset alone abandons the transfer in flight and keeps the core
@@ -437,7 +464,8 @@ Results
 ~~~~~~~
 
 The figures below come from three runs of ``make -C model all`` with four
-threads, on a machine shared with other jobs.
+threads, on a machine shared with other jobs. The pipeline row is from the run
+of R14, after its start rule was brought to the RTL.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -459,7 +487,7 @@ threads, on a machine shared with other jobs.
      - no error
    * - pipeline
      - 1 line, 2 quads, 4 planes
-     - 9,806
+     - 10,074
      - under 1 s
      - no error
 
@@ -510,7 +538,13 @@ What had to be decided
 * The expanded bit is set when the first micro-op of a partial quad leaves T.
 * Every fixed-half read waits for a fixed-half write of its half, and an
   expanded quad chooses its first half, as described under Hit pipeline.
-* A partial quad writes its planes in the order 0 to 3.
+* A partial quad writes its planes in the order of an expanded quad, and both
+  start on half 1 when W holds no fixed-half write. The specification first said
+  plane 0 first and 0 to 3 for a partial quad, while the RTL frozen at
+  ``4045035`` starts on half 1. The bank bench found the difference when it timed
+  the review's collision cases edge by edge (R14). Either rule keeps expanded
+  quads from waiting, so the specification and the pipeline model were brought
+  to the RTL, and the model passes with it.
 * The order of the store update and the write of plane 0 into the buffer is
   free, because the fill waits for both.
 * When the table is full, entries that come free go to the waiting ports in
@@ -665,6 +699,11 @@ RTL freeze
 The RTL is frozen at commit ``4045035``, whose last change widened the top's scan ports to 57
 chains. From here on an RTL change needs a reason from a report, a review or a failing test, and
 runs/ records it.
+
+One change came after the freeze, from a second review of the plan (R14). Flush and Clear now
+drop ``ready`` and drain the skid buffers before they act, fills of CLEAR tiles use the color of
+the last Clear that ran, and ``l2w_`` carries the mode of each plane. The partition did not
+change.
 
 The partition outline follows from 54% utilization. Placement and repair left 3,936 um2 of
 standard cells, taps included (R6), so 54% of the free core asks for 7,289 um2 beside the SRAMs'

@@ -6,7 +6,8 @@ const
   SAMPLES: 4;
   -- every read waits for a fixed-half write of its half (0 for expanded reads only)
   ANY_READ_WAITS: 1;
-  -- an expanded quad starts on the half that the write in W leaves free (0 for plane 0 always)
+  -- an expanded or partial quad starts on the half that a fixed-half write in W leaves free,
+  -- and on half 1 when W holds none (0 for plane 0 always)
   CHOOSE_FIRST_HALF: 1;
 
 type
@@ -37,6 +38,7 @@ type
     quad: quad_t;
     kind: kind_t;
     plane: plane_t;
+    step: step_t;
     read_word: word_t;
     write_word: word_t;
     did_read: boolean;
@@ -101,6 +103,7 @@ begin
   o.valid := true;
   o.quad := t_stage.quad;
   o.kind := t_stage.kind;
+  o.step := t_stage.step;
   o.clean := t_stage.clean;
   if t_stage.clean then
     o.age := t_stage.age;
@@ -110,7 +113,7 @@ begin
     o.read_word := PLANES;
     o.write_word := PLANES;
     o.last := true;
-  elsif t_stage.kind = EXP then
+  else
     if t_stage.first_plane = 0 then
       o.plane := t_stage.step;
     elsif t_stage.step % 2 = 0 then
@@ -118,12 +121,11 @@ begin
     else
       o.plane := t_stage.step - 1;
     endif;
-    o.read_word := o.plane;
-    o.write_word := o.plane;
-    o.last := t_stage.step = 3;
-  else
-    o.plane := t_stage.step;
-    o.read_word := PLANES;
+    if t_stage.kind = EXP then
+      o.read_word := o.plane;
+    else
+      o.read_word := PLANES;
+    endif;
     o.write_word := o.plane;
     o.last := t_stage.step = 3;
   endif;
@@ -171,6 +173,7 @@ ruleset arrive: 0..2; arrive_quad: quad_t; free_half: half_t do
     next_read: stored_t;
     need_all: boolean;
     found: boolean;
+    first_half: half_t;
   begin
     old_last := last_written;
     undefine issue;
@@ -185,16 +188,18 @@ ruleset arrive: 0..2; arrive_quad: quad_t; free_half: half_t do
       if !t_stage.started then
         if expanded[t_stage.quad] then
           t_stage.kind := EXP;
-          t_stage.first_plane := 0;
-          if CHOOSE_FIRST_HALF = 1 & fixed_write(w_stage) then
-            if half_of(0, t_stage.quad) = half_of(w_stage.plane, w_stage.quad) then
-              t_stage.first_plane := 1;
-            endif;
-          endif;
         elsif t_stage.partial then
           t_stage.kind := PART;
         else
           t_stage.kind := RED;
+        endif;
+        t_stage.first_plane := 0;
+        if CHOOSE_FIRST_HALF = 1 then
+          first_half := 1;
+          if fixed_write(w_stage) then
+            first_half := 1 - half_of(w_stage.plane, w_stage.quad);
+          endif;
+          t_stage.first_plane := (first_half + t_stage.quad) % 2;
         endif;
       endif;
       issue := t_op();
@@ -299,7 +304,7 @@ ruleset arrive: 0..2; arrive_quad: quad_t; free_half: half_t do
     -- R: operand from the blend output, W, the last written word or the array
     if r_stage.valid then
       need_all := r_stage.kind != EXP;
-      if r_stage.kind = PART & r_stage.plane > 0 then
+      if r_stage.kind = PART & r_stage.step > 0 then
         if !hold.valid | !covers(hold.value, false, r_stage.plane) then
           error "partial quad operand is stale";
         endif;
@@ -360,7 +365,7 @@ ruleset arrive: 0..2; arrive_quad: quad_t; free_half: half_t do
       undefine read_data;
       read_data.valid := false;
     endif;
-    if hold.valid & !(r_stage.valid & r_stage.kind = PART & r_stage.plane > 0) then
+    if hold.valid & !(r_stage.valid & r_stage.kind = PART & r_stage.step > 0) then
       undefine hold;
       hold.valid := false;
     endif;

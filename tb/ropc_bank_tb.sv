@@ -18,6 +18,9 @@ module ropc_bank_tb;
   localparam int CMD_FLUSH = 1;
   localparam int CMD_CLEAR = 2;
 
+  // Source over destination by source alpha, so every result reads the destination
+  localparam logic [26:0] BLEND_OVER = {1'b1, 4'hF, 3'd0, 4'd5, 4'd4, 3'd0, 4'd5, 4'd4};
+
   // clock
   real period_ns;
   logic clk;
@@ -118,6 +121,7 @@ module ropc_bank_tb;
     bit           missed;
     bit           cold;
     int           kind;
+    longint       due;
   } request_t;
 
   typedef struct {
@@ -215,6 +219,10 @@ module ropc_bank_tb;
   int latency_max [3];
   int latency_samples [3];
   int latency_last;
+
+  // acceptance and retire edges by request index, for the timed sequences
+  longint accept_edge [32];
+  longint retire_edge [32];
 
   // blend boundary cases per pixel and channel
   localparam int EDGE_LOW = 0;
@@ -647,6 +655,7 @@ module ropc_bank_tb;
     end
     entry = pending[found];
     pending.delete(found);
+    retire_edge[entry.index] = cycle;
     if (!resident[entry.tile]) fail($sformatf("request to tile %03h retired without a fill since the line was dropped", entry.tile));
     model.apply(int'(entry.tile), int'(entry.quad), entry.color, entry.coverage, entry.blend, entry.const_color);
     touched[entry.tile] = 1'b1;
@@ -681,7 +690,11 @@ module ropc_bank_tb;
     end
     entry = waiting.pop_front();
     if (entry.tile != req_tile || entry.index != req_index) fail("bench driver out of step");
+    if (entry.due != 0 && entry.due != cycle) begin
+      fail($sformatf("request %0d accepted at edge %0d, planned for %0d", entry.index, cycle, entry.due));
+    end
     entry.accepted = cycle;
+    accept_edge[entry.index] = cycle;
     entry.missed = 1'b0;
     entry.uncontended = pending.size() == 0 && !fill_active && !wb_active && resident[entry.tile];
     entry.cold = !resident[entry.tile] && !(fill_active && fill_tile == entry.tile);
@@ -775,7 +788,7 @@ module ropc_bank_tb;
     keep = req_valid && !accepted && waiting.size() > 0;
     if (keep) return;
     if (waiting.size() > 0 && pending.size() < PENDING_LIMIT && !cmd_active && cmd_request == CMD_NONE &&
-        int'(random_range(99, 0)) >= idle_pct) begin
+        cycle + 1 >= waiting[0].due && int'(random_range(99, 0)) >= idle_pct) begin
       req_valid <= 1'b1;
       req_color <= waiting[0].color;
       req_coverage <= waiting[0].coverage;
@@ -918,8 +931,18 @@ module ropc_bank_tb;
     entry.uncontended = 1'b0;
     entry.missed = 1'b0;
     entry.kind = KIND_REDUCED;
+    entry.due = 0;
+    accept_edge[entry.index] = -1;
+    retire_edge[entry.index] = -1;
     sequence_number++;
     waiting.push_back(entry);
+  endfunction
+
+  // request taken exactly at the given edge
+  function automatic int push_at(longint due, logic [11:0] tile, int quad, logic [15:0] coverage);
+    push(tile, quad, random_color(), coverage, BLEND_OVER, random32());
+    waiting[$].due = due;
+    return int'(waiting[$].index);
   endfunction
 
   function automatic void push_whole(logic [11:0] tile, int quad);
@@ -1219,6 +1242,82 @@ module ropc_bank_tb;
     wait_idle();
   endtask
 
+  // Give a tile random reduced contents in L2 and bring it in clean, with every quad except
+  // the given one still at location 0 from the fill. Distinct words make a read of the wrong
+  // word show in the data.
+  task automatic load_clean(logic [11:0] tile, int quad);
+    if (resident[tile]) fail($sformatf("tile %03h already in the bank", tile));
+    image_mode[tile] = REF_REDUCED;
+    image_planes[tile] = '0;
+    for (int q = 0; q < 4; q++) image_planes[tile][0][q] = random_color();
+    model.put(int'(tile), tile_from_l2(REF_REDUCED, image_planes[tile], CLEAR_COLOR));
+    push(tile, quad, random_color(), 16'h0000, BLEND_OVER, random32());
+    wait_idle();
+  endtask
+
+  // Latency of a timed request, with its edges counted from the start a of its sequence
+  function automatic void check_latency(string name, string what, int index, longint start, int expected);
+    int measured;
+    if (accept_edge[index] < 0 || retire_edge[index] < 0) begin
+      fail($sformatf("%s: %s was never retired", name, what));
+      return;
+    end
+    measured = int'(retire_edge[index] - accept_edge[index] - 1);
+    $display("CHECK %s %s accepted a+%0d, last write a+%0d, latency %0d, expected %0d", name, what,
+             accept_edge[index] - start, retire_edge[index] - 1 - start, measured, expected);
+    if (measured != expected) fail($sformatf("%s: %s took %0d cycles, expected %0d", name, what, measured, expected));
+  endfunction
+
+  task automatic check_tiles(string name);
+    int errors_before;
+    errors_before = errors;
+    command(CMD_FLUSH);
+    if (errors == errors_before) $display("CHECK %s tiles after flush match the model", name);
+    else $display("CHECK %s tiles after flush differ from the model", name);
+  endtask
+
+  // Half of the write at a+4+k by an expanded or partial quad taken at a into an empty
+  // pipeline. With no fixed-half write in W its first plane is in half 1, whatever the quad.
+  function automatic int plane_write_half(int quad, int k);
+    return (1 + k) % 2;
+  endfunction
+
+  // A reduced quad of another line taken at a+4 reads at a+5, in the cycle of the second plane
+  // write. Its word comes fresh from the fill, so it lies in half quad[0].
+  task automatic plane_write_meet(bit partial, int first_quad, int second_quad, int tag);
+    string name;
+    logic [11:0] first_tile;
+    logic [11:0] second_tile;
+    longint start;
+    int first;
+    int second;
+    bit meets;
+    string first_kind;
+    string relation;
+    first_kind = partial ? "partial" : "expanded";
+    name = $sformatf("%s_q%0d_then_half%0d", first_kind, first_quad, second_quad % 2);
+    first_tile = tile_at(4, tag);
+    second_tile = tile_at(5, tag);
+    load_clean(first_tile, 3);
+    load_clean(second_tile, 3);
+    if (!partial) begin
+      push_split(first_tile, first_quad);
+      wait_idle();
+    end
+    wait_cycles(2);
+    start = cycle + 2;
+    first = push_at(start, first_tile, first_quad, partial ? 16'h0001 : 16'hFFFF);
+    second = push_at(start + 4, second_tile, second_quad, 16'hFFFF);
+    wait_idle();
+    meets = (second_quad % 2) == plane_write_half(first_quad, 1);
+    relation = meets ? "meets" : "misses";
+    $display("CHECK %s %s quad %0d, then reduced quad %0d in half %0d, which %s the plane 1 write", name, first_kind,
+             first_quad, second_quad, second_quad % 2, relation);
+    check_latency(name, {first_kind, " quad"}, first, start, 7);
+    check_latency(name, "reduced quad", second, start, meets ? 5 : 4);
+    check_tiles(name);
+  endtask
+
   task automatic reset_bank(int cycles);
     rst_n <= 1'b0;
     wait_cycles(cycles);
@@ -1306,6 +1405,44 @@ module ropc_bank_tb;
     wait_idle();
     for (int i = 0; i < 6; i++) probe(tiles[random_range(7, 0)], random_range(3, 0), 1'b0);
     latency_figure(KIND_EXPANDED, 7);
+
+    // reduced reads against the plane writes of an expanded quad
+    command(CMD_FLUSH);
+    plane_write_meet(1'b0, 0, 1, 60);
+    plane_write_meet(1'b0, 0, 0, 61);
+    plane_write_meet(1'b0, 1, 0, 62);
+    plane_write_meet(1'b0, 1, 1, 63);
+    expanded_after_partial();
+  endtask
+
+  // The expanded quad's first read comes while the partial quad ahead of it writes plane 2
+  task automatic expanded_after_partial();
+    logic [11:0] tile;
+    longint start;
+    int full;
+    int split;
+    int expanded;
+    tile = tile_at(6, 64);
+    load_clean(tile, 3);
+    wait_cycles(2);
+    start = cycle + 2;
+    full = push_at(start, tile, 0, 16'hFFFF);
+    split = push_at(start + 1, tile, 0, 16'h0001);
+    expanded = push_at(start + 6, tile, 0, 16'hFFFF);
+    wait_idle();
+    check_latency("expanded_read_meets_plane_write", "quad 0 full", full, start, 4);
+    check_latency("expanded_read_meets_plane_write", "quad 0 coverage 0001", split, start, 7);
+    check_latency("expanded_read_meets_plane_write", "quad 0 expanded", expanded, start, 7);
+
+    // alternating expanded quads 0 and 1 of the same tile
+    push_split(tile, 1);
+    wait_idle();
+    for (int i = 0; i < 130; i++) push(tile, i % 2, random_color(), 16'hFFFF, BLEND_OVER, random32());
+    measure(400);
+    $display("CHECK expanded_read_meets_plane_write expanded_quads_per_cycle %s",
+             rate_text(measure_count, measure_length));
+    if (measure_count * 4 < measure_length) fail("alternating expanded quads run below one in four cycles");
+    check_tiles("expanded_read_meets_plane_write");
   endtask
 
   task automatic run_partial();
@@ -1339,6 +1476,35 @@ module ropc_bank_tb;
     push_flatten(tiles[5], 1);
     push_partial(tiles[5], 2);
     wait_idle();
+
+    // reduced reads against the plane writes of a partial quad
+    command(CMD_FLUSH);
+    plane_write_meet(1'b1, 0, 1, 70);
+    plane_write_meet(1'b1, 0, 0, 71);
+    plane_write_meet(1'b1, 1, 2, 72);
+    plane_write_meet(1'b1, 1, 1, 74);
+    reduced_after_partial();
+  endtask
+
+  // Quad 1 is read in the cycle of the partial quad's plane 3 write, in the same half (1)
+  task automatic reduced_after_partial();
+    logic [11:0] tile;
+    longint start;
+    int full;
+    int split;
+    int next;
+    tile = tile_at(6, 73);
+    load_clean(tile, 3);
+    wait_cycles(2);
+    start = cycle + 2;
+    full = push_at(start, tile, 0, 16'hFFFF);
+    split = push_at(start + 1, tile, 0, 16'h0001);
+    next = push_at(start + 6, tile, 1, 16'hFFFF);
+    wait_idle();
+    check_latency("reduced_read_meets_plane_write", "quad 0 full", full, start, 4);
+    check_latency("reduced_read_meets_plane_write", "quad 0 coverage 0001", split, start, 7);
+    check_latency("reduced_read_meets_plane_write", "quad 1", next, start, 5);
+    check_tiles("reduced_read_meets_plane_write");
   endtask
 
   // Ten tags on one set, with write-backs of both modes and credits held back

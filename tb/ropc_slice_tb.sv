@@ -46,7 +46,7 @@ module ropc_slice_tb;
     int          index;
     logic [26:0] blend;
     logic [31:0] constant;
-    logic [31:0] clear_color;
+    logic [31:0] fill_color;
     longint      cycle;
   } record_t;
 
@@ -72,6 +72,7 @@ module ropc_slice_tb;
   logic         l2w_valid;
   logic [31:0]  l2w_addr;
   logic [511:0] l2w_data;
+  logic [1:0]   l2w_mode;
   logic         l2w_credit;
   logic         l2r_valid;
   logic [31:0]  l2r_addr;
@@ -92,7 +93,7 @@ module ropc_slice_tb;
   logic        apb_pready;
   logic        apb_pslverr;
 
-  logic [47:0] scan_out;
+  logic [56:0] scan_out;
 
   ropc_slice dut (
     .clk              (clk),
@@ -100,7 +101,7 @@ module ropc_slice_tb;
     .pclk             (pclk),
     .presetn          (presetn),
     .scan_en          (1'b0),
-    .scan_in          (48'd0),
+    .scan_in          (57'd0),
     .scan_out         (scan_out),
     .blend0_valid     (port_valid[0]),
     .blend0_ready     (port_ready[0]),
@@ -133,6 +134,7 @@ module ropc_slice_tb;
     .l2w_valid        (l2w_valid),
     .l2w_addr         (l2w_addr),
     .l2w_data         (l2w_data),
+    .l2w_mode         (l2w_mode),
     .l2w_credit       (l2w_credit),
     .l2r_valid        (l2r_valid),
     .l2r_addr         (l2r_addr),
@@ -158,6 +160,7 @@ module ropc_slice_tb;
     .l2w_valid  (l2w_valid),
     .l2w_addr   (l2w_addr),
     .l2w_data   (l2w_data),
+    .l2w_mode   (l2w_mode),
     .l2w_credit (l2w_credit),
     .l2r_valid  (l2r_valid),
     .l2r_addr   (l2r_addr),
@@ -309,18 +312,25 @@ module ropc_slice_tb;
   logic [31:0] model_blend [8];
   logic [31:0] model_const = '0;
   logic [31:0] model_clear_color = '0;
+  logic [31:0] model_fill_color = '0;
   logic [31:0] model_base = '0;
 
   function automatic void model_registers_reset();
     for (int i = 0; i < 8; i++) model_blend[i] = BLEND_RESET;
     model_const = '0;
     model_clear_color = '0;
+    model_fill_color = '0;
     model_base = '0;
     u_l2.base = '0;
   endfunction
 
+  // CLEAR tiles fill with the color that CLEAR_COLOR held when the last Clear was taken.
+  // The bench writes CONTROL only when no command runs, so every Clear written is taken.
   function automatic void model_register_write(logic [11:0] addr, logic [31:0] data);
     case (addr)
+      ADDR_CONTROL: begin
+        if (data[1:0] == 2'b10) model_fill_color = model_clear_color;
+      end
       ADDR_CLEAR_COLOR: model_clear_color = data;
       ADDR_SURFACE_BASE: begin
         model_base = data;
@@ -441,7 +451,7 @@ module ropc_slice_tb;
     r.index       = port_accepted[port];
     r.blend       = model_blend[request.state][26:0];
     r.constant    = model_const;
-    r.clear_color = model_clear_color;
+    r.fill_color  = model_fill_color;
     r.cycle       = cycle;
     records.push_back(r);
     l2_quiet = 1'b0;
@@ -617,33 +627,37 @@ module ropc_slice_tb;
     return model_base + {10'd0, tile, 8'h00};
   endfunction
 
-  // compares the last write-back of a tile with a model state
+  // Compares the last write-back of a tile with a model state. The samples are rebuilt
+  // from L2 by the mode that the write-back carried, so a REDUCED tile is read from plane 0
+  // alone and its older planes 1 to 3 play no part.
   function automatic bit image_matches(logic [13:0] tile, logic [2047:0] state, bit report);
     logic [31:0] address;
     logic [511:0] expected;
     logic [511:0] actual;
+    logic [1:0] mode;
+    logic [1:0] expected_mode;
     int planes;
-    bit reduced;
     address = tile_address(tile);
     planes = u_l2.planes_of(address);
-    reduced = is_reduced(state);
+    mode = u_l2.mode_of(address);
+    expected_mode = is_reduced(state) ? REF_REDUCED : REF_EXPANDED;
     if (u_l2.seq_of(address) <= epoch_seq) begin
       if (report) fail($sformatf("tile %h was not written back", tile));
       return 1'b0;
     end
-    if (planes != (reduced ? 1 : 4)) begin
-      if (report) fail($sformatf("tile %h written back with %0d planes, expected %s", tile, planes,
-                                 reduced ? "REDUCED" : "EXPANDED"));
+    if (mode != expected_mode || planes != (mode == REF_EXPANDED ? 4 : 1)) begin
+      if (report) fail($sformatf("tile %h written back as %s with %0d planes, expected %s", tile, u_l2.mode_name(mode),
+                                 planes, u_l2.mode_name(expected_mode)));
       return 1'b0;
     end
-    for (int s = 0; s < planes; s++) begin
+    for (int s = 0; s < 4; s++) begin
       expected = state_plane(state, s);
-      actual = u_l2.plane_data(address + 32'(64 * s));
+      actual = u_l2.plane_data(address + 32'(mode == REF_EXPANDED ? 64 * s : 0));
       if (actual != expected) begin
         if (report) begin
           for (int qp = 0; qp < 16; qp++) begin
             if (actual[32*qp +: 32] != expected[32*qp +: 32]) begin
-              fail($sformatf("tile %h plane %0d quad %0d pixel %0d: L2 %h, model %h", tile, s, qp / 4, qp % 4,
+              fail($sformatf("tile %h sample %0d quad %0d pixel %0d: L2 %h, model %h", tile, s, qp / 4, qp % 4,
                              actual[32*qp +: 32], expected[32*qp +: 32]));
               break;
             end
@@ -661,6 +675,7 @@ module ropc_slice_tb;
     bit seen [logic [13:0]];
     epoch_tile_list.delete();
     foreach (records[i]) begin
+      if (records[i].index >= model_limit[records[i].port]) continue;
       if (!seen.exists(records[i].request.tile)) begin
         seen[records[i].request.tile] = 1'b1;
         epoch_tile_list.push_back(records[i].request.tile);
@@ -673,8 +688,9 @@ module ropc_slice_tb;
     bit started;
     started = 1'b0;
     foreach (records[i]) begin
+      if (records[i].index >= model_limit[records[i].port]) continue;
       if (records[i].request.tile == tile) begin
-        if (!started) state = flat_tile(records[i].clear_color);
+        if (!started) state = flat_tile(records[i].fill_color);
         started = 1'b1;
         state = apply_record(state, records[i]);
       end
@@ -939,7 +955,7 @@ module ropc_slice_tb;
       tile = z_quad[d].tile;
       address = tile_address(tile);
       plane = u_l2.plane_data(address);
-      if (u_l2.planes_of(address) != 1 || plane[128*(d % 4) +: 128] != z_quad[d].color) begin
+      if (u_l2.mode_of(address) != REF_REDUCED || plane[128*(d % 4) +: 128] != z_quad[d].color) begin
         fail($sformatf("%s tile %h with Y sent at cycle %0d: quad %0d holds %h, not Z %h", warm ? "resident" : "new",
                        tile, d, d % 4, plane[128*(d % 4) +: 128], z_quad[d].color));
       end
@@ -1005,7 +1021,7 @@ module ropc_slice_tb;
       if (ahead > ahead_limit) begin
         fail($sformatf("port 1 waited for %0d port-0 quads, at most %0d were ahead of it", ahead, ahead_limit));
       end
-      state = flat_tile(replace.clear_color);
+      state = flat_tile(replace.fill_color);
       for (int i = 0; i < stream.size(); i++) begin
         if (i == ahead) state = apply_record(state, replace);
         state = apply_record(state, stream[i]);
@@ -1101,17 +1117,59 @@ module ropc_slice_tb;
     if (u_l2.reads_of(address) != 4) fail($sformatf("tile 0 filled with %0d reads, expected the four planes", u_l2.reads_of(address)));
   endtask
 
+  // A BLEND_STATE4 write under a core reset pulse that starts delay_ns after the write
+  // is driven. It must end, either with PSLVERR and the reset value (never run, or run and
+  // then reset) or OKAY with the written value. OKAY with the reset value is a lost write.
+  task automatic write_under_reset(logic [31:0] wdata, real delay_ns, int pulse);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic err;
+    bit abandoned;
+    int waited;
+
+    @(posedge pclk);
+    #1;
+    fork
+      u_apb.transfer(1'b1, ADDR_BLEND_STATE + 12'h10, wdata, 1'b1, data, err, abandoned);
+    join_none
+    #(delay_ns);
+    rst_n = 1'b0;
+    #(real'(pulse) * period_ns);
+    rst_n = 1'b1;
+    model_registers_reset();
+    start_epoch();
+    waited = 0;
+    while (apb_psel && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (apb_psel) fail("APB write under a short core reset never ended");
+    wait_ready(4'hF, 600);
+    reg_read(ADDR_BLEND_STATE + 12'h10, value);
+    $display("INFO write with a %0d-cycle core reset %0.2f ns after it ended with PSLVERR %0b, BLEND_STATE4 %h",
+             pulse, delay_ns, err, value);
+    if (err ? (value != BLEND_RESET) : (value != wdata)) begin
+      fail($sformatf("BLEND_STATE4 %h after a write of %h that ended with PSLVERR %0b across a %0d-cycle core reset",
+                     value, wdata, err, pulse));
+    end
+    model_blend[4] = value;
+    watch_ready = 4'hF;
+    expect_quiet_status(4, 32'h7, "STATUS after a short core reset");
+    watch_ready = 4'h0;
+  endtask
+
   // rst_n alone: once idle after a CLEAR, once in mid-traffic
   task automatic run_core_reset();
     logic [31:0] data;
     logic [31:0] straddle_data;
-    logic [31:0] value;
     logic err;
     logic straddle_err;
     bit abandoned;
     bit straddle_abandoned;
     int waited;
     int pulse_cycles [4] = '{4, 14, 23, 31};
+    real between_offsets [6] = '{0.5, 1.0, 1.5, 2.0, 2.5, 3.0};
+    int between_pulses [6] = '{8, 3, 6, 5, 4, 6};
     quad_t first_request;
 
     power_up();
@@ -1236,41 +1294,20 @@ module ropc_slice_tb;
     flush_wait();
     check_image("first fill after core reset 2");
 
-    // resets 3 to 6: short pulses under an APB write; the pclk side sees some of them
-    // and not others. A write that ended with PSLVERR must not have run after the reset.
+    // resets 3 to 6: short pulses under an APB write, which the pclk side sees or not
     foreach (pulse_cycles[i]) begin
-      @(posedge pclk);
-      #1;
-      fork
-        u_apb.transfer(1'b1, ADDR_BLEND_STATE + 12'h10, 32'h0044_4400 + 32'(i), 1'b1, data, err, abandoned);
-      join_none
-      #(12.0 + 3.0 * i);
-      rst_n = 1'b0;
-      #(real'(pulse_cycles[i]) * period_ns);
-      rst_n = 1'b1;
-      model_registers_reset();
-      start_epoch();
-      waited = 0;
-      while (apb_psel && waited < 2000) begin
-        @(posedge clk);
-        waited++;
-      end
-      if (apb_psel) fail("APB write under a short core reset never ended");
-      wait_ready(4'hF, 600);
-      reg_read(ADDR_BLEND_STATE + 12'h10, value);
-      $display("INFO write under a %0d-cycle core reset ended with PSLVERR %0b, BLEND_STATE4 %h", pulse_cycles[i], err, value);
-      if (value != BLEND_RESET && (err || value != 32'h0044_4400 + 32'(i))) begin
-        fail($sformatf("BLEND_STATE4 %h after a write that ended with PSLVERR %0b across a core reset", value, err));
-      end
-      model_blend[4] = value;
-      watch_ready = 4'hF;
-      expect_quiet_status(4, 32'h7, "STATUS after a short core reset");
-      watch_ready = 4'h0;
+      write_under_reset(32'h0044_4400 + 32'(i), 12.0 + 3.0 * i, pulse_cycles[i]);
+    end
+
+    // resets 7 to 12: pulses between two pclk edges, starting 0.5 to 3 ns after the edge
+    // that raised the request, so the pclk side never sees them
+    foreach (between_offsets[i]) begin
+      write_under_reset(32'h0033_3300 + 32'(i), 2.0 * pclk_half_ns - 1.0 + between_offsets[i], between_pulses[i]);
     end
     check_registers("after short core resets");
     reg_expect(ADDR_QUADS, 32'd0, "QUADS after short core resets");
 
-    // every tile reads CLEAR now, with the new clear color
+    // every tile reads CLEAR now, with fill color 0 from the reset whatever CLEAR_COLOR holds
     reg_write(ADDR_SURFACE_BASE, 32'h0100_0000);
     reg_write(ADDR_CLEAR_COLOR, 32'h0F1E_2D3C);
     set_blend(0, blend_add());
@@ -1372,67 +1409,40 @@ module ropc_slice_tb;
     check_image("apb_reset");
   endtask
 
-  // Requests accepted per port when a command was given in traffic. Up to three of
-  // them can still be ungranted then: two in the skid buffer and one held at the port.
+  // A command is written while the ports still present quads, and the ports are held once
+  // the write has ended. Ready stays low from the command to its end, which comes after the
+  // write has ended, so mark[p] quads of port p were taken before ready fell and the rest
+  // only after the command.
   int mark [4];
-  bit command_done;
 
-  task automatic hold_ports_and_command(logic [31:0] command);
-    int waited;
+  task automatic command_in_traffic(logic [31:0] command);
+    reg_write(ADDR_CONTROL, command);
     port_hold = 4'hF;
-    command_done = 1'b0;
-    fork
-      begin
-        reg_write(ADDR_CONTROL, command);
-        command_done = 1'b1;
-      end
-    join_none
+    for (int p = 0; p < 4; p++) mark[p] = port_accepted[p];
+  endtask
+
+  // The quad still presented at the hold is taken after the command, then the ports are free
+  task automatic release_ports();
+    int waited;
     waited = 0;
-    while ((port_valid != 4'b0000 || !command_done) && waited < 20000) begin
+    while (port_valid != 4'b0000 && waited < 2000) begin
       @(posedge clk);
       waited++;
     end
-    if (waited >= 20000) fail("ports or the command did not settle");
-    for (int p = 0; p < 4; p++) mark[p] = port_accepted[p];
-    for (int p = 0; p < 4; p++) port_queue[p].delete();
+    if (port_valid != 4'b0000) fail("a quad presented at the hold was never taken");
+    ports_discard();
+    port_hold = 4'h0;
   endtask
 
-  function automatic bit tile_prefix_matches(logic [13:0] tile, int low, int high);
-    logic [2047:0] state;
-    bit started;
-    started = 1'b0;
-    foreach (records[i]) begin
-      if (records[i].request.tile == tile) begin
-        if (!started) begin
-          state = flat_tile(records[i].clear_color);
-          if (records[i].index >= low && u_l2.seq_of(tile_address(tile)) <= epoch_seq) return 1'b1;
-        end
-        if (records[i].index >= low && image_matches(tile, state, 1'b0)) return 1'b1;
-        started = 1'b1;
-        if (records[i].index >= high) return 1'b0;
-        state = apply_record(state, records[i]);
-      end
-    end
-    if (!started) return 1'b1;
-    return image_matches(tile, state, 1'b0);
-  endfunction
+  // Requests of a port from model_limit[p] on are left out of the model
+  int model_limit [4] = '{default: 32'h7FFF_FFFF};
 
-  function automatic bit tile_suffix_matches(logic [13:0] tile, int low, int high);
-    logic [2047:0] state;
-    bit any;
-    for (int start = low; start <= high; start++) begin
-      any = 1'b0;
-      foreach (records[i]) begin
-        if (records[i].request.tile == tile && records[i].index >= start) begin
-          if (!any) state = flat_tile(records[i].clear_color);
-          any = 1'b1;
-          state = apply_record(state, records[i]);
-        end
-      end
-      if (!any) return 1'b1;
-      if (image_matches(tile, state, 1'b0)) return 1'b1;
+  function automatic void drop_before_mark();
+    record_t kept [$];
+    foreach (records[i]) begin
+      if (records[i].index >= mark[records[i].port]) kept.push_back(records[i]);
     end
-    return 1'b0;
+    records = kept;
   endfunction
 
   task automatic queue_traffic(int count, int full_percent);
@@ -1444,8 +1454,192 @@ module ropc_slice_tb;
     end
   endtask
 
+  // After a Clear every tile must fill with the fill color. The records hold only the quads
+  // taken after the Clear, and a flush may write back only their tiles. Then one more quad
+  // a tile covers a single sample (an EXPANDED write-back) or a whole pixel (REDUCED), and
+  // every tile is compared after a flush.
+  task automatic check_cleared(logic [13:0] tiles [$], string when);
+    int written;
+
+    wait_idle();
+    u_l2.forget_readable();
+    epoch_seq = u_l2.wb_count;
+    collect_epoch_tiles();
+    flush_wait();
+    written = u_l2.count_written_since(epoch_seq);
+    if (written > epoch_tile_list.size()) begin
+      fail($sformatf("%s: a flush after the Clear wrote back %0d tiles, %0d touched since", when, written,
+                     epoch_tile_list.size()));
+    end
+
+    foreach (tiles[i]) begin
+      port_queue[i % 4].push_back(make_quad(tiles[i], i % 4, 0, (i % 2 == 0) ? 16'h0001 << (i % 16) : 16'h000F << (4 * (i % 4)),
+                                            small_color(5)));
+    end
+    wait_idle();
+    flush_wait();
+    check_image(when);
+  endtask
+
+  // A bank waits for a slow fill of a tile that L2 holds as REDUCED, and three skid buffers
+  // hold more quads for that bank, when the command is written. The quads are sent only
+  // once the fill has gone to L2, so the bank can no longer take them.
+  task automatic command_behind_fill(logic [31:0] command, int bank, int tag);
+    logic [13:0] tile;
+    logic [13:0] neighbour [2];
+    logic [13:0] cleared [$];
+    int other;
+    int reads_before;
+    int waited;
+    int waiting;
+    string name;
+
+    name = (command == 32'h1) ? "FLUSH" : "CLEAR";
+    tile = make_tile(tag, 4, bank);
+    for (int n = 0; n < 2; n++) neighbour[n] = make_tile(tag + 1 + n, 5, bank);
+
+    start_epoch();
+    for (int q = 0; q < 4; q++) port_queue[bank].push_back(make_quad(tile, q, 0, 16'hFFFF, small_color(5)));
+    wait_idle();
+    flush_wait();
+    if (u_l2.mode_of(tile_address(tile)) != REF_REDUCED) fail($sformatf("tile %h not held as REDUCED in L2", tile));
+
+    u_l2.read_delay_min = 150;
+    u_l2.read_delay_max = 300;
+    reads_before = u_l2.reads_of(tile_address(tile));
+    port_queue[bank].push_back(make_quad(tile, 3, 0, random_coverage(50), small_color(5)));
+    waited = 0;
+    while (u_l2.reads_of(tile_address(tile)) == reads_before && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int i = 0; i < 2; i++) port_queue[bank].push_back(make_quad(tile, i, 0, random_coverage(50), small_color(5)));
+    for (int n = 0; n < 2; n++) begin
+      other = (bank + 1 + n) % 4;
+      for (int i = 0; i < 2; i++) port_queue[other].push_back(make_quad(neighbour[n], i + n, 1, random_coverage(50), random_color()));
+    end
+    wait_ports_empty(2000);
+    command_in_traffic(command);
+    waiting = u_l2.reads_pending();
+    if (u_l2.reads_of(tile_address(tile)) != reads_before + 1 || waiting == 0) begin
+      fail($sformatf("%s: the fill of tile %h was not in flight when the command was taken", name, tile));
+    end
+    $display("CHECK %s behind a fill: %0d L2 read in flight as the command was taken", name, waiting);
+    poll_status(command, 32'h0, 400, {name, " done"});
+    release_ports();
+    u_l2.read_delay_min = 30;
+    u_l2.read_delay_max = 70;
+
+    if (command == 32'h1) begin
+      check_image("FLUSH behind a fill");
+    end else begin
+      cleared.push_back(tile);
+      cleared.push_back(neighbour[0]);
+      cleared.push_back(neighbour[1]);
+      drop_before_mark();
+      check_cleared(cleared, "CLEAR behind a fill");
+    end
+  endtask
+
+  // Fills of CLEAR tiles take the color of the last Clear that ran. A CLEAR_COLOR write
+  // alone, a Flush, a CLEAR_COLOR write during a Clear and a Clear written while one runs
+  // all leave it as it is.
+  task automatic fill_color_rule();
+    logic [13:0] drawn [2];
+    logic [13:0] untouched [4];
+    logic [31:0] status;
+    logic [31:0] data;
+    logic err;
+    bit abandoned;
+
+    for (int b = 0; b < 2; b++) drawn[b] = make_tile(330 + b, 4, b);
+    for (int b = 0; b < 4; b++) untouched[b] = make_tile(340 + b, 5, b);
+
+    reg_write(ADDR_CLEAR_COLOR, 32'h1122_3344);
+    clear_wait();
+    u_l2.forget_readable();
+    start_epoch();
+    for (int b = 0; b < 2; b++) port_queue[b].push_back(make_quad(drawn[b], 0, 0, 16'hFFFF, random_color()));
+    wait_idle();
+
+    // register write alone, then a write of both command bits, which starts a Flush only
+    reg_write(ADDR_CLEAR_COLOR, 32'h5566_7788);
+    reg_write(ADDR_CONTROL, 32'h3);
+    poll_status(32'h3, 32'h0, 400, "FLUSH_BUSY low after both command bits");
+    for (int b = 0; b < 2; b++) port_queue[b].push_back(make_quad(untouched[b], b, 0, 16'h0001 << (5 * b), small_color(5)));
+    wait_idle();
+    flush_wait();
+    check_image("fill color after a CLEAR_COLOR write and a Flush");
+
+    // register write and a second Clear while a Clear runs
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_write(ADDR_CLEAR_COLOR, 32'h99AA_BBCC);
+    u_apb.transfer(1'b1, ADDR_CONTROL, 32'h2, 1'b0, data, err, abandoned);
+    if (err || abandoned) fail("CONTROL.CLEAR write during a Clear failed");
+    reg_read(ADDR_STATUS, status);
+    if (!status[1]) fail($sformatf("STATUS %h: the Clear ended before the writes made during it", status));
+    poll_status(32'h2, 32'h0, 400, "CLEAR_BUSY low");
+    u_l2.forget_readable();
+    start_epoch();
+    port_queue[2].push_back(make_quad(untouched[2], 2, 0, 16'h0100, small_color(5)));
+    port_queue[0].push_back(make_quad(drawn[0], 1, 0, 16'h00F0, small_color(5)));
+    port_queue[0].push_back(make_quad(untouched[0], 3, 0, 16'h8000, small_color(5)));
+    wait_idle();
+    flush_wait();
+    check_image("fill color after writes during a Clear");
+
+    // the next Clear takes the register
+    clear_wait();
+    u_l2.forget_readable();
+    start_epoch();
+    port_queue[3].push_back(make_quad(untouched[3], 0, 0, 16'h0010, small_color(5)));
+    port_queue[1].push_back(make_quad(drawn[1], 2, 0, 16'h0F00, small_color(5)));
+    wait_idle();
+    flush_wait();
+    check_image("fill color of the next Clear");
+  endtask
+
+  // With each write credit held back for 200 to 300 cycles, the first STATUS read that shows
+  // FLUSH_BUSY low must find every write of the flush visible in L2
+  task automatic flush_end();
+    logic [31:0] status;
+    int polls;
+    int waiting;
+    int most_waiting;
+
+    start_epoch();
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 3; t++) begin
+        port_queue[p].push_back(make_quad(make_tile(360 + 4 * t + p, 2 + t % 2, p), t, 0,
+                                          (t == 1) ? partial_coverage() : 16'hFFFF, small_color(5)));
+      end
+    end
+    wait_idle();
+
+    u_l2.write_delay_min = 200;
+    u_l2.write_delay_max = 300;
+    reg_write(ADDR_CONTROL, 32'h1);
+    polls = 0;
+    most_waiting = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      waiting = u_l2.writes_pending();
+      if (waiting > most_waiting) most_waiting = waiting;
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) fail("FLUSH_BUSY stays high with slow write credits");
+    if (waiting != 0) fail($sformatf("FLUSH_BUSY read low with %0d writes still waiting for their credits", waiting));
+    if (most_waiting == 0) fail("no write waited for its credit during the flush");
+    check_image("flush end with slow write credits");
+    $display("CHECK flush end: FLUSH_BUSY low at STATUS read %0d, %0d writes waiting then, up to %0d before",
+             polls, waiting, most_waiting);
+    u_l2.write_delay_min = 4;
+    u_l2.write_delay_max = 20;
+  endtask
+
   task automatic run_flush_clear();
     int counted;
+    logic [13:0] all_tiles [$];
 
     power_up();
     reg_write(ADDR_SURFACE_BASE, 32'h0300_0000);
@@ -1455,6 +1649,7 @@ module ropc_slice_tb;
     set_blend(1, blend_alpha());
     set_blend(2, blend_max());
     set_blend(3, blend_const());
+    clear_wait();
     start_epoch();
     u_l2.read_reorder = 1'b1;
     u_l2.read_delay_min = 30;
@@ -1462,46 +1657,43 @@ module ropc_slice_tb;
 
     // five tiles in each set 0 and 1 of every bank
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < 10; t++) port_tiles[p].push_back(make_tile(10 * p + t + 1, t % 2, (p + 3 * t) % 4));
-    end
-
-    // FLUSH with requests in flight: each tile's image is a state its own port had passed
-    queue_traffic(250, 50);
-    while (quads_total < 400) @(posedge clk);
-    hold_ports_and_command(32'h1);
-    poll_status(32'h1, 32'h0, 400, "FLUSH_BUSY low");
-    poll_status(32'h7, 32'h4, 400, "IDLE after FLUSH");
-    for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < port_tiles[p].size(); t++) begin
-        if (!tile_prefix_matches(port_tiles[p][t], mark[p] - 3, mark[p])) begin
-          fail($sformatf("after FLUSH tile %h holds no state between requests %0d and %0d of port %0d",
-                         port_tiles[p][t], mark[p] - 3, mark[p], p));
-        end
+      for (int t = 0; t < 10; t++) begin
+        port_tiles[p].push_back(make_tile(10 * p + t + 1, t % 2, (p + 3 * t) % 4));
+        all_tiles.push_back(port_tiles[p][t]);
       end
     end
-    $display("CHECK flush in traffic: accepted %0d %0d %0d %0d", mark[0], mark[1], mark[2], mark[3]);
-    port_hold = 4'h0;
-    flush_wait();
-    check_image("flush_clear flush");
 
-    // CLEAR with requests in flight: only what had not been granted may survive it
+    // FLUSH in traffic: at FLUSH_BUSY low L2 holds exactly the quads taken before it
+    queue_traffic(250, 50);
+    while (quads_total < 400) @(posedge clk);
+    command_in_traffic(32'h1);
+    poll_status(32'h1, 32'h0, 400, "FLUSH_BUSY low");
+    model_limit = mark;
+    check_image("FLUSH in traffic");
+    model_limit = '{default: 32'h7FFF_FFFF};
+    $display("CHECK FLUSH in traffic: %0d %0d %0d %0d quads taken before it", mark[0], mark[1], mark[2], mark[3]);
+    release_ports();
+    wait_idle();
+    flush_wait();
+    check_image("FLUSH in traffic and the quads after it");
+
+    // CLEAR in traffic: no quad taken before it survives
+    start_epoch();
     queue_traffic(250, 50);
     counted = int'(quads_total);
     while (int'(quads_total) < counted + 400) @(posedge clk);
-    hold_ports_and_command(32'h2);
+    command_in_traffic(32'h2);
     poll_status(32'h2, 32'h0, 400, "CLEAR_BUSY low");
-    port_hold = 4'h0;
+    $display("CHECK CLEAR in traffic: %0d %0d %0d %0d quads taken before it", mark[0], mark[1], mark[2], mark[3]);
+    release_ports();
     wait_idle();
-    flush_wait();
-    for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < port_tiles[p].size(); t++) begin
-        if (!tile_suffix_matches(port_tiles[p][t], mark[p] - 3, mark[p])) begin
-          fail($sformatf("after CLEAR tile %h holds no state made of the last requests of port %0d from %0d",
-                         port_tiles[p][t], p, mark[p] - 3));
-        end
-      end
-    end
-    $display("CHECK clear in traffic: accepted %0d %0d %0d %0d", mark[0], mark[1], mark[2], mark[3]);
+    drop_before_mark();
+    check_cleared(all_tiles, "CLEAR in traffic");
+
+    command_behind_fill(32'h1, 1, 300);
+    command_behind_fill(32'h2, 2, 310);
+    fill_color_rule();
+    flush_end();
 
     // CLEAR at rest with a new color and a base that is not tile aligned: every tile fills with that color
     reg_write(ADDR_CLEAR_COLOR, 32'h7172_7374);
@@ -1566,6 +1758,7 @@ module ropc_slice_tb;
     reg_write(ADDR_CLEAR_COLOR, rand32());
     reg_write(ADDR_CONST_COLOR, rand32());
     for (int i = 0; i < 8; i++) set_blend(i, blend_random());
+    clear_wait();
     start_epoch();
     u_l2.read_reorder = 1'b1;
     u_l2.read_delay_min = 4;
@@ -1658,6 +1851,7 @@ module ropc_slice_tb;
     set_blend(2, blend_cfg(1, 4'hF, 14, F_INV_SRC_ALPHA, 2, 14, F_ZERO, OP_ADD));
     set_blend(3, blend_cfg(1, 4'hF, 14, 14, 1, F_ONE, F_ZERO, OP_ADD));
     for (int i = 4; i < 8; i++) set_blend(i, blend_random());
+    clear_wait();
     start_epoch();
     u_l2.read_reorder = 1'b1;
 

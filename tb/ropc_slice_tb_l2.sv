@@ -1,12 +1,15 @@
 `timescale 1ns/1ps
 
 // L2 partner of the slice: plane memory with credited write, read and read-data channels
-module ropc_slice_tb_l2 (
+module ropc_slice_tb_l2
+  import ropc_ref_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         l2w_valid,
   input  logic [31:0]  l2w_addr,
   input  logic [511:0] l2w_data,
+  input  logic [1:0]   l2w_mode,
   output logic         l2w_credit,
   input  logic         l2r_valid,
   input  logic [31:0]  l2r_addr,
@@ -21,6 +24,7 @@ module ropc_slice_tb_l2 (
   typedef struct {
     logic [31:0]  addr;
     logic [511:0] data;
+    logic [1:0]   mode;
     longint       due;
   } write_entry_t;
 
@@ -43,9 +47,11 @@ module ropc_slice_tb_l2 (
 
   // committed image and write-back tracking
   logic [511:0] memory [logic [31:0]];
+  logic [1:0]   memory_mode [logic [31:0]];
   bit           readable [logic [31:0]];
   int           wb_planes [logic [31:0]];
   int           wb_seq [logic [31:0]];
+  logic [1:0]   wb_mode [logic [31:0]];
   int           wb_count = 0;
   int           write_count = 0;
   int           read_count = 0;
@@ -126,6 +132,21 @@ module ropc_slice_tb_l2 (
     return wb_seq[tile_addr];
   endfunction
 
+  // mode that the last visible write of plane 0 carried, CLEAR for a tile never written
+  function automatic logic [1:0] mode_of(logic [31:0] tile_addr);
+    if (!memory_mode.exists(tile_addr)) return REF_CLEAR;
+    return memory_mode[tile_addr];
+  endfunction
+
+  function automatic string mode_name(logic [1:0] mode);
+    case (mode)
+      REF_REDUCED:  return "REDUCED";
+      REF_EXPANDED: return "EXPANDED";
+      REF_CLEAR:    return "CLEAR";
+      default:      return "reserved";
+    endcase
+  endfunction
+
   function automatic logic [511:0] plane_data(logic [31:0] addr);
     if (!memory.exists(addr)) return '0;
     return memory[addr];
@@ -182,6 +203,7 @@ module ropc_slice_tb_l2 (
       freeze_when_torn = 1'b0;
       readable.delete();
       wb_planes.delete();
+      wb_mode.delete();
     end else begin
       // write channel
       if (l2w_valid) begin
@@ -193,21 +215,32 @@ module ropc_slice_tb_l2 (
         if (!address_ok(l2w_addr)) fail($sformatf("write address %h outside the surface or misaligned", l2w_addr));
         tile_addr = tile_address(l2w_addr);
         plane = plane_of(l2w_addr);
+        if (l2w_mode != REF_REDUCED && l2w_mode != REF_EXPANDED) begin
+          fail($sformatf("write of %h with mode %b", l2w_addr, l2w_mode));
+        end
         if (plane == 0) begin
-          if (planes_of(tile_addr) == 2 || planes_of(tile_addr) == 3) begin
+          if (planes_of(tile_addr) == 2 || planes_of(tile_addr) == 3 ||
+              (planes_of(tile_addr) == 1 && wb_mode[tile_addr] == REF_EXPANDED)) begin
             fail($sformatf("write-back of tile at %h started before the previous one ended", tile_addr));
           end
           wb_count++;
           wb_planes[tile_addr] = 1;
           wb_seq[tile_addr] = wb_count;
-        end else if (planes_of(tile_addr) != plane) begin
-          fail($sformatf("plane %0d of tile at %h out of order (%0d planes before)", plane, tile_addr, planes_of(tile_addr)));
-          wb_planes[tile_addr] = plane + 1;
-        end else begin
+          wb_mode[tile_addr] = l2w_mode;
+        end else if (!wb_mode.exists(tile_addr) || wb_mode[tile_addr] != REF_EXPANDED) begin
+          fail($sformatf("plane %0d of tile at %h written in a write-back that is not EXPANDED", plane, tile_addr));
+        end else if (l2w_mode != REF_EXPANDED) begin
+          fail($sformatf("plane %0d of the EXPANDED write-back of tile at %h carries mode %b", plane, tile_addr, l2w_mode));
+        end
+        if (plane != 0) begin
+          if (planes_of(tile_addr) != plane) begin
+            fail($sformatf("plane %0d of tile at %h out of order (%0d planes before)", plane, tile_addr, planes_of(tile_addr)));
+          end
           wb_planes[tile_addr] = plane + 1;
         end
         entry.addr = l2w_addr;
         entry.data = l2w_data;
+        entry.mode = l2w_mode;
         entry.due  = cycle + longint'(pick(write_delay_min, write_delay_max));
         pending_writes.push_back(entry);
       end
@@ -217,6 +250,7 @@ module ropc_slice_tb_l2 (
       if (pending_writes.size() > 0 && write_budget != 0 && pending_writes[0].due <= cycle &&
           !(freeze_when_torn && pending_writes.size() >= 4 && torn_writeback())) begin
         memory[pending_writes[0].addr] = pending_writes[0].data;
+        memory_mode[pending_writes[0].addr] = pending_writes[0].mode;
         readable[pending_writes[0].addr] = 1'b1;
         void'(pending_writes.pop_front());
         l2w_credit <= 1'b1;
@@ -236,6 +270,10 @@ module ropc_slice_tb_l2 (
         if (int'(l2r_id[1:0]) != plane_of(l2r_addr)) fail($sformatf("read id %h does not match the plane of %h", l2r_id, l2r_addr));
         if (l2r_id[3:2] != tile_bank(l2r_addr)) fail($sformatf("read id %h does not match the bank of %h", l2r_id, l2r_addr));
         if (!readable.exists(l2r_addr)) fail($sformatf("read of %h, never written back since reset", l2r_addr));
+        if (plane_of(l2r_addr) != 0 && mode_of(tile_addr) != REF_EXPANDED) begin
+          fail($sformatf("read of plane %0d of tile at %h, last written as %s", plane_of(l2r_addr), tile_addr,
+                         mode_name(mode_of(tile_addr))));
+        end
         foreach (pending_writes[i]) begin
           if (tile_address(pending_writes[i].addr) == tile_addr) begin
             fail($sformatf("read of %h while a write of that tile waits for its credit", l2r_addr));
