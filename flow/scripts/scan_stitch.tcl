@@ -91,10 +91,17 @@ dict for {clock range} $chains_of {
     set order [concat $lower $upper]
 
     # A chain must not end on the first stage of a synchronizer, whose output may feed only the
-    # second stage; such a flop trades places with the one before it.
-    if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
-      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    # second stage. The nearest flop before the end that is no first stage moves to the end, since
+    # first stages often lie side by side (the pclk chain once ended on two).
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *stage1* [[lindex $order $last 0] getName]]} {
+        break
+      }
     }
+    if {$last < 0} {
+      utl::error FLW 925 "chain $chain on $clock holds only first stages of synchronizers"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set bit [expr {$first + $chain}]
     set input [$block findBTerm scan_in\[$bit\]]
