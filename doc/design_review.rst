@@ -130,3 +130,89 @@ changed the plan, and no requirement was eased.
 
 The protocol models later tightened two rules of the bank pipeline, which are
 listed in the Songlark-ROPC specification (Protocol models).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after RTL freeze, worked
+six more cases by hand. Each held for the plan as written. Three also held for
+the design and were fixed in the RTL (R14); the other three were already
+handled by rules that the specification had added, and each now has a directed
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 28 26
+
+   * - id
+     - failing case
+     - outcome
+     - fix or rule
+     - covered by
+   * - SR-1
+     - A Clear stalled the grants but left quads that were already accepted in
+       the skid buffers, and they were drawn after it onto cleared tiles. The
+       plan did not say whether a miss waiting for its fill finishes first.
+     - fixed
+     - Flush and Clear drop ``ready``, keep granting until the skid buffers,
+       the table and the fill path are empty, and only then act. A quad that
+       waits for its fill retires first, since its table count holds the
+       command back.
+     - slice run +test=flush_clear: Flush and Clear written in traffic and
+       behind a fill of 150 to 300 cycles with quads in three skid buffers.
+       L2 must match every accepted quad exactly, and no quad may survive a
+       Clear. A copy of the old drain fails both.
+   * - SR-2
+     - An expanded or partial quad writes its planes at edges 4 to 7 in
+       alternating halves, and a reduced quad taken next reads its fixed half
+       in T while one of those writes goes to the same half.
+     - already handled
+     - Every fixed-half read waits a cycle for a fixed-half write of its half
+       (Hit pipeline). Timing the case edge by edge showed that the RTL starts
+       such quads on half 1 when W holds no fixed-half write, so the
+       specification and the pipeline model were brought to the RTL.
+     - bank runs +test=expanded and +test=partial: both quad parities, the
+       reduced read in either half, latency 5 where it meets the write and 4
+       where it does not, and a flush compare. A copy without the wait fails
+       on data.
+   * - SR-3
+     - Fills of CLEAR tiles used the CLEAR_COLOR register, so writing the
+       next frame's color before the next Clear recolored every untouched
+       tile of the current frame.
+     - fixed
+     - The register is copied when a Clear is accepted, and the copy becomes
+       the fill color when that Clear's mode clear starts.
+     - slice run +test=flush_clear: a CLEAR_COLOR write alone, a Flush, and a
+       CLEAR_COLOR write and a second Clear during a Clear leave the fill
+       color as it was. A copy that fills from the register fails.
+   * - SR-4
+     - With toggle handshakes that re-align on reset, a core reset too short
+       for the pclk side to see could lose an APB write that the core had not
+       run, and end it without PSLVERR.
+     - already handled
+     - The handshake is a four-phase level handshake, and for 64 cycles after
+       its reset the core answers every request with an error and runs none
+       (DR-5), so such a write ends with PSLVERR and is never run.
+     - slice run +test=core_reset: six pulses of 3 to 8 cycles between two
+       pclk edges, 0.5 to 3 ns after the request. Every write ends either with
+       PSLVERR and the reset value or OKAY and the written value.
+   * - SR-5
+     - If Flush ended when the banks were idle, up to 64 planes could still
+       wait in the eviction buffer for credits while software read the surface.
+     - already handled
+     - FLUSH_BUSY stays high until the eviction buffer is empty and every
+       write credit is back.
+     - slice run +test=flush_clear: write credits held back 200 to 300 cycles.
+       At the first STATUS read with FLUSH_BUSY low no write waits and L2
+       matches the model. A copy that ends Flush at the banks fails.
+   * - SR-6
+     - ``l2w_`` carried no mode, so a reader of L2 could not tell a REDUCED
+       tile from an EXPANDED one whose planes 1 to 3 were stale, although
+       requirement 1 asks for the plane to be written with its mode bits.
+     - fixed
+     - ``l2w_mode[1:0]`` goes with every plane, from one expanded bit a slot
+       of the eviction buffer.
+     - the slice bench's L2 model in every run: a REDUCED write-back writes
+       plane 0 alone, an EXPANDED one planes 0 to 3, and the image check
+       rebuilds every tile from L2 by the mode it carried. A copy with the
+       mode tied to REDUCED fails.

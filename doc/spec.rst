@@ -613,9 +613,21 @@ The partition's 250 ps covers the farthest register, about 142 um from the
 west-edge pin, through a root buffer, two branch levels, an ICG and a leaf
 buffer. The design review estimated about 230 ps for that path at SS with RVT
 clock cells (242 ps with derate), over the first budget of 200 ps (DR-10), so
-clock buffers and gates are LVT and the trunks run on M5 and above. The top
-balances the four partition pins, of which ``u_bank3`` is the farthest from the
-entry.
+clock buffers and gates are LVT and the trunks run on M5 and above.
+
+At the top the tree builder builds the tree of the top's own registers from the
+entry, and the partition clock pins get a trunk of their own. It climbs the west
+side of the partition column, 3 um west of the pins, in three buffers to a split
+midway between ``u_bank1`` and ``u_bank2``, and from there a branch of two
+buffers runs to each pin. The branches have equal numbers of buffers, so the far
+pins (``u_bank0``, ``u_bank3``) are reached only about 16 ps after the near ones.
+The pins should be reached at the top registers' mean arrival less the
+partition's own insertion delay (196 ps at SS), so that the registers on either
+side of a partition pin are clocked together. When the trunk is early, buffers
+at its root delay it to within 10 ps of that aim. In R14 it needs none and
+reaches the pins 25 ps after the aim, at 209 to 225 ps against the budget of
+280 ps, so registers inside a partition are clocked about 25 ps after the top's
+on average.
 
 Power
 -----
