@@ -117,8 +117,9 @@ changed the plan, and no requirement was eased.
      - medium
      - LVT clock buffers and gates, trunks on M5 and above, and a split of
        280 ps top to pin, 250 ps in the partition and 65 ps margin.
-     - partition clock tree at SS and the top's arrival at each partition
-       clock pin, in the first full back-end pass (not yet recorded)
+     - sign-off of the partition (R10, R15: 196 ps insertion, 19 ps skew at
+       SS) and the slice clock check on the top (R16: partition pins at 242
+       to 264 ps, 463 ps and 79 ps across the slice)
    * - DR-11
      - ``u_bank1`` to ``u_bank3`` in R0 put about 20 ``ctl_`` and ``scan_``
        pins each on a 6 um channel that carries no signals.
