@@ -698,7 +698,8 @@ and the L2 data registers (about 2,000), and the ASAP7 flops give only an invert
 register that must keep its polarity takes an inverter as well. The corrected estimates are
 26,000 a partition and 32,000 at the top, about 136,000 cells in all. Both stay within the
 specification's limits of 48,000 and 30,000 at 1.5 times (the synthesized netlist may hold
-45,000 at the top). No function was cut or padded, and ``BLEND_PIXELS`` stays 4.
+45,000 at the top). No function was cut or padded, and ``BLEND_PIXELS`` stays 4. The review's
+change after the freeze brought the top to 32,363 cells with 9,386 registers (R14).
 
 The partition placed at 54.6% utilization in a core of 110.5 x 90.7 um (die 114.8 x 95.0 um), and
 the top at 216 x 432 um, since four partitions of 95.0 um and three channels of 6.5 um take about

@@ -165,6 +165,50 @@ committed says so.
      - n/a
      - `r13_own_checks.rst`_
 
+   * - R14
+     - both
+     - ``d110bf5`` to ``0516671``
+     - second review's cases, benches, the top rebuilt to GDS with a clock trunk
+     - +19.1 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - n/a
+     - 0
+     - 32,363 cells after synthesis
+     - `r14_second_review.rst`_
+   * - R15
+     - bank
+     - ``9079fac``
+     - whole sign-off with the extended bench, recorded: SIGNOFF PASS
+     - +13.3
+     - 0
+     - +7.0
+     - as R10
+     - as R10
+     - as R10
+     - `r15_bank_bench.rst`_
+   * - R16
+     - top
+     - ``0516671``
+     - whole sign-off, recorded; every finished check passed, the timing audit unfinished at the stop
+     - +32.0
+     - 0
+     - +8.7
+     - 0 overflow
+     - 0
+     - 180,487 components with fill, die 93,312 um2
+     - `r16_top_signoff.rst`_
+   * - R17
+     - both
+     - ``02406bb``
+     - ``make signoff`` from a clean clone: GDS and the bank's SIGNOFF PASS
+     - as R15, R16
+     - as R15, R16
+     - as R15, R16
+     - n/a
+     - n/a
+     - layouts identical to R14's
+     - `r17_clean_signoff.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -179,3 +223,7 @@ committed says so.
 .. _r11_top_final.rst: r11_top_final.rst
 .. _r12_bank_final.rst: r12_bank_final.rst
 .. _r13_own_checks.rst: r13_own_checks.rst
+.. _r14_second_review.rst: r14_second_review.rst
+.. _r15_bank_bench.rst: r15_bank_bench.rst
+.. _r16_top_signoff.rst: r16_top_signoff.rst
+.. _r17_clean_signoff.rst: r17_clean_signoff.rst

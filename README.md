@@ -10,45 +10,49 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![The routed slice: four partitions stacked in the middle column, the eviction and tile-state SRAMs in the east strip](doc/img/ropc_slice_routed.png)
 
-The picture is drawn by `flow/scripts/picture.tcl` at `make final-slice` (run R8) and scaled to
+The picture is drawn by `flow/scripts/picture.tcl` at `make eco-slice` (run R14) and scaled to
 300 pixels wide.
 
 ## Status
 
-The design is **not signed off**. The bank partition is: its run R12 ended in SIGNOFF PASS. Every
-check of the sign-off command has also passed on the top (R11), but no run of the top has yet
-ended in SIGNOFF PASS: its last run read a pending list that still held two rows which that run
-then cleared, so its verdict was FAIL on that bookkeeping alone. `make signoff` has not yet been run end to end from a clean checkout. The
-pending list is empty, since no check fails, and the runs behind every figure are in
-[runs/README.rst](runs/README.rst) with their commits. The RTL is frozen at `4045035` (see the
-specification, RTL freeze).
+The design is **not signed off**. The bank partition is: its run R15 ended in SIGNOFF PASS. On
+the top, every check of the sign-off command that finished in R16 passed, among them slack, LVS,
+DRC, routing, equivalence, crossings, IR, bench, coverage, gate simulation and mutants, but the
+run's timing audit, which four checks wait for, had not finished at the end of the session, so
+the top has no verdict yet (a whole run of the top takes about five hours here). `make signoff`
+ran from a clean clone to GDS with layouts identical to R14's and to the bank's SIGNOFF PASS, and
+was stopped before the top's verdict (R17). The pending list is empty, since no check fails, and
+the runs behind every figure are in [runs/README.rst](runs/README.rst) with their commits. The
+RTL was frozen at `4045035`. One change came after the freeze, from a second review of the plan,
+and touched the top only (R14; see the specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R9, R10 (bank bench) |
-| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R9, R10 |
-| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R9, R10 |
-| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R9, R11 (slice bench) |
+| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R15 (bank bench) |
+| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R15 |
+| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R15 |
+| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R16 (slice bench) |
 | withdrawn 256x128 shape | appears nowhere | none found; the kit set-up stops on a platform that names it | R9 |
-| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +12.5 ps, flat across levels +7.2 ps | R10, R11, R13 |
-| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +9.6 ps (FF), flat +6.7 ps (FF) | R10, R11, R13 |
-| SLVT share at each level | at most 28% | bank 18.5%, top 0.2% | R7, R8 |
-| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R10 |
-| top clock to the partition pins | 280 ps | 245 to 254 ps (layout of R8) | R8 |
-| slice insertion delay and skew | 595 ps and 100 ps | 464 ps and 39 ps (layout of R8) | R8 |
-| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R9 |
-| channels between partitions | at most 12 um | 6.48 um | R8 |
-| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS, 2.13% summed | R10, R11 |
-| cells | 24,000 partition, 15,000 top (estimates) | 26,266 and 32,078 after synthesis | R6, R9 |
-| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 28 and 18 | R4, R9 |
-| coverage | 90% of lines and branches | bank 100% and 100%, slice passed | R9, R10 |
+| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +32.0 ps, flat across levels +13.4 ps | R15, R16, R16 own checks |
+| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +8.7 ps (FF), flat +8.7 ps (FF) | R15, R16, R16 own checks |
+| SLVT share at each level | at most 28% | bank 25.2%, top 2.0% (placed netlists) | R16 own checks |
+| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R10 (same layout as R15) |
+| top clock to the partition pins | 280 ps | 242 to 264 ps (trunk) | R16 own checks |
+| slice insertion delay and skew | 595 ps and 100 ps | 463 ps and 79 ps | R16 own checks |
+| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R16 own checks |
+| channels between partitions | at most 12 um | 6.48 um | R16 own checks |
+| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS, 2.13% summed (by hand) | R15, R16 |
+| cells | 24,000 partition, 15,000 top (estimates) | 26,262 and 32,363 after synthesis | R15, R14 |
+| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 29 and 18 | R15, R16 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R15, R16 |
 
 Figures that rest on the SRAMs rest on typical-only views and are estimates.
 
-Open: a whole run of the top with the cleaned pending list, `make signoff` from a clean checkout,
-a designed clock trunk at the top (the tree builder's tree, rooted at the southwest corner and
-balanced on the partition views, is used now), and about 8,850 hold buffers at the top of which
-most are one delay cell more than sign-off needs (R11).
+Open: a whole sign-off run of the top that ends in a verdict, and `make signoff` through the
+top's verdict and the own checks. The top's clock tree clocks the port registers behind their clock gates up to 70 ps after
+the mean arrival that the port budgets count from, which costs about 4,800 delay cells at the
+input ports (R14), and the skew across the slice is 79 ps of the 100 ps allowed. Three slice
+mutants and one bank mutant survive without a test written for them (R16, R15).
 
 ## Using the repository
 
