@@ -56,7 +56,8 @@
       "+test=random +seed=1",
       "+test=lines",
       "+test=reset_corners",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=full_table"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1909,6 +1909,63 @@ module ropc_slice_tb;
   endtask
 
 
+  // Every line of every bank is resident, then each port streams over its own quarter of
+  // the lines and moves to the next bank with every request. More tiles are in flight than
+  // the ordering table holds, so every entry is taken again and again by each bank, and the
+  // closing Flush ends only if every entry has drained to a zero count.
+  task automatic run_full_table();
+    logic [13:0] lines [4][32];
+    logic [31:0] misses;
+    logic [31:0] hits;
+    logic [31:0] quads;
+    int bank;
+    int line;
+    longint start_cycle;
+
+    power_up();
+    reg_write(ADDR_SURFACE_BASE, 32'h0A00_0000);
+    reg_write(ADDR_CLEAR_COLOR, 32'h4060_8020);
+    reg_write(ADDR_CONST_COLOR, 32'h1030_5070);
+    set_blend(0, blend_alpha());
+    set_blend(1, blend_max());
+    set_blend(2, blend_const());
+    set_blend(3, blend_min());
+    start_epoch();
+
+    // cold misses fill the four ways of every set
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < 32; l++) begin
+        lines[b][l] = make_tile(9'h0C0 + l / 8, l % 8, b);
+        port_queue[b].push_back(make_quad(lines[b][l], l % 4, 0, 16'hFFFF, random_color()));
+      end
+    end
+    wait_idle();
+    reg_read(ADDR_MISSES, misses);
+    if (misses != 32'd128) fail($sformatf("MISSES %0d after filling every line, expected 128", misses));
+
+    // port p owns lines p, p + 4, ... of every bank, so no tile waits on another port
+    start_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 384; i++) begin
+        bank = (i + p) % 4;
+        line = 4 * ((i / 4) % 8) + p;
+        port_queue[p].push_back(make_quad(lines[bank][line], (i / 32) % 4, rand_range(0, 3), 16'hFFFF,
+                                          random_color()));
+      end
+    end
+    wait_ports_empty(20000);
+    $display("INFO full_table: 1536 resident quads taken in %0d cycles", cycle - start_cycle);
+    wait_idle();
+    reg_read(ADDR_MISSES, misses);
+    reg_read(ADDR_HITS, hits);
+    reg_read(ADDR_QUADS, quads);
+    if (misses != 32'd128) fail($sformatf("MISSES %0d after the resident stream, expected 128", misses));
+    if (quads != 32'(quads_total)) fail($sformatf("QUADS %0d, %0d quads accepted", quads, quads_total));
+    if (hits + misses != quads) fail($sformatf("HITS %0d + MISSES %0d differ from QUADS %0d", hits, misses, quads));
+    flush_wait();
+    check_image("full_table");
+  endtask
+
   // An ID read under a core reset of the given number of edges: a read that ends without
   // PSLVERR returns ID, and one started after the release that ends within the core's
   // first 64 cycles carries PSLVERR.
@@ -2107,6 +2164,7 @@ module ropc_slice_tb;
       "lines":            run_lines();
       "reset_corners":    run_reset_corners();
       "short_reset":      run_short_reset();
+      "full_table":       run_full_table();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 
