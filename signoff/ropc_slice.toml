@@ -1,7 +1,9 @@
 # Slice top: implementation settings beside the specification's limits
 include = "signoff/ropc_slice.limits.toml"
 design = "design.json"
-patience = 4
+# The timing audit walks all 1,964 ports twice on one thread, over five hours on this
+# top, and timed out at 240 minutes with patience 4 (R18).
+patience = 8
 
 # The final layout: the hold ECO on the routed top (-D stage_dir names another, such as the back end's own).
 [vars]
@@ -33,6 +35,8 @@ name = "ropc_bank"
 lef = "build/flow/ropc_bank/results/ropc_bank.lef"
 gds = "build/flow/ropc_bank/backend/results/asap7/ropc_bank/base/6_final.gds"
 lib = { slow = "build/flow/ropc_bank/results/ropc_bank_slow.lib", fast = "build/flow/ropc_bank/results/ropc_bank_fast.lib", typical = "build/flow/ropc_bank/results/ropc_bank_typical.lib" }
+# the bank's own whole run, which must have ended before this one starts
+report = "build/signoff/ropc_bank.full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
