@@ -549,7 +549,8 @@ What had to be decided
   free, because the fill waits for both.
 * When the table is full, entries that come free go to the waiting ports in
   round-robin order. The model exercises a full table only in its one-entry
-  run.
+  run. The slice bench's run ``full_table`` puts more tiles in flight than the
+  table holds (R18).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -209,6 +209,17 @@ committed says so.
      - n/a
      - layouts identical to R14's
      - `r17_clean_signoff.rst`_
+   * - R18
+     - both
+     - ``024f9c5``, ``e2bb387``
+     - rebuilt on a new machine, layouts identical; bank SIGNOFF PASS; top SIGNOFF FAIL, 24 checks passed, the timing audit timed out at 240 minutes
+     - +32.0
+     - 0
+     - +8.7
+     - 0 overflow
+     - 0
+     - die 93,312 um2, IR 0.85% at the top
+     - `r18_top_verdict.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -227,3 +238,4 @@ committed says so.
 .. _r15_bank_bench.rst: r15_bank_bench.rst
 .. _r16_top_signoff.rst: r16_top_signoff.rst
 .. _r17_clean_signoff.rst: r17_clean_signoff.rst
+.. _r18_top_verdict.rst: r18_top_verdict.rst

@@ -17,3 +17,17 @@ ropc_bank,setup_slack_ns,0.013332
 ropc_bank,synth_cells,26262
 ropc_bank,timed_endpoints,10904
 ropc_bank,wire_length_um,192067
+ropc_slice,bench_cycles,2725
+ropc_slice,bench_quads_per_cycle,4
+ropc_slice,bench_starve_quads_after,51
+ropc_slice,bench_workload_end_ns,2128
+ropc_slice,bench_workload_start_ns,1128
+ropc_slice,cell_area_um2,7133.67
+ropc_slice,core_area_um2,90531.3
+ropc_slice,die_area_um2,93312
+ropc_slice,hold_slack_ns,0.00874
+ropc_slice,period_ns,1
+ropc_slice,power_mw,33.3691
+ropc_slice,setup_slack_ns,0.032011
+ropc_slice,synth_cells,32355
+ropc_slice,wire_length_um,669535

@@ -15,44 +15,49 @@ The picture is drawn by `flow/scripts/picture.tcl` at `make eco-slice` (run R14)
 
 ## Status
 
-The design is **not signed off**. The bank partition is: its run R15 ended in SIGNOFF PASS. On
-the top, every check of the sign-off command that finished in R16 passed, among them slack, LVS,
-DRC, routing, equivalence, crossings, IR, bench, coverage, gate simulation and mutants, but the
-run's timing audit, which four checks wait for, had not finished at the end of the session, so
-the top has no verdict yet (a whole run of the top takes about five hours here). `make signoff`
-ran from a clean clone to GDS with layouts identical to R14's and to the bank's SIGNOFF PASS, and
-was stopped before the top's verdict (R17). The pending list is empty, since no check fails, and
-the runs behind every figure are in [runs/README.rst](runs/README.rst) with their commits. The
-RTL was frozen at `4045035`. One change came after the freeze, from a second review of the plan,
-and touched the top only (R14; see the specification, RTL freeze).
+The design is **not signed off**. The bank partition is: its runs R15 and R18 ended in SIGNOFF
+PASS. The top's whole run R18, on a machine that rebuilt both levels from an empty build folder
+to layouts identical to R14's, ended in SIGNOFF FAIL: its 24 other checks passed, among them
+slack, LVS, DRC, routing, equivalence, crossings, IR, bench, coverage, gate simulation and
+mutants, but the timing audit behind sdc, clocks, exceptions and constrained timed out at 240
+minutes, since it walks all 1,964 ports twice on one thread (about 320 minutes here), and levels
+found no bank report because the bank's run had been started beside it. The configuration now
+gives patience 8 and names the bank's report, and the four audit checks are in
+[signoff/pending](signoff/pending) until a whole run of the top decides them. The runs behind
+every figure are in [runs/README.rst](runs/README.rst) with their commits. The RTL was frozen at
+`4045035`. One change came after the freeze, from a second review of the plan, and touched the
+top only (R14; see the specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R15 (bank bench) |
 | reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R15 |
 | expanded quads a cycle, one bank | at least 0.25 | 0.250 | R15 |
-| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R16 (slice bench) |
+| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R18 (slice bench) |
 | withdrawn 256x128 shape | appears nowhere | none found; the kit set-up stops on a platform that names it | R9 |
-| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +32.0 ps, flat across levels +13.4 ps | R15, R16, R16 own checks |
-| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +8.7 ps (FF), flat +8.7 ps (FF) | R15, R16, R16 own checks |
-| SLVT share at each level | at most 28% | bank 25.2%, top 2.0% (placed netlists) | R16 own checks |
+| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +32.0 ps, flat across levels +13.4 ps | R18, R18 own checks |
+| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +8.7 ps (FF), flat +8.7 ps (FF) | R18, R18 own checks |
+| SLVT share at each level | at most 28% | bank 25.2%, top 2.0% (placed netlists) | R18 own checks |
 | partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R10 (same layout as R15) |
-| top clock to the partition pins | 280 ps | 242 to 264 ps (trunk) | R16 own checks |
-| slice insertion delay and skew | 595 ps and 100 ps | 463 ps and 79 ps | R16 own checks |
-| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R16 own checks |
-| channels between partitions | at most 12 um | 6.48 um | R16 own checks |
-| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS, 2.13% summed (by hand) | R15, R16 |
+| top clock to the partition pins | 280 ps | 242 to 264 ps (trunk) | R18 own checks |
+| slice insertion delay and skew | 595 ps and 100 ps | 463 ps and 79 ps | R18 own checks |
+| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R18 own checks |
+| channels between partitions | at most 12 um | 6.48 um | R18 own checks |
+| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 0.85% VDD and 0.79% VSS, 1.26% summed | R18, R18 own checks |
 | cells | 24,000 partition, 15,000 top (estimates) | 26,262 and 32,363 after synthesis | R15, R14 |
-| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 29 and 18 | R15, R16 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | R15, R16 |
+| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 29 and 19 | R18 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R18 |
 
 Figures that rest on the SRAMs rest on typical-only views and are estimates.
 
-Open: a whole sign-off run of the top that ends in a verdict, and `make signoff` through the
-top's verdict and the own checks. The top's clock tree clocks the port registers behind their clock gates up to 70 ps after
-the mean arrival that the port budgets count from, which costs about 4,800 delay cells at the
-input ports (R14), and the skew across the slice is 79 ps of the 100 ps allowed. Three slice
-mutants and one bank mutant survive without a test written for them (R16, R15).
+Open: a whole sign-off run of the top that ends in a verdict, with patience 8 and after the
+bank's run (about five and a half hours), and `make signoff` through the top's verdict and the
+own checks. The top's clock tree clocks the port registers behind their clock gates up to 70 ps
+after the mean arrival that the port budgets count from, which costs about 4,800 delay cells at
+the input ports (R14), and the skew across the slice is 79 ps of the 100 ps allowed. Two slice
+mutants and one bank mutant survive, each argued and traced to change no output, without a test
+that could catch them (R18). The top's IR drop read 1.72% in R16 and 0.85% in R18 on the same
+layout, for a reason not known.
 
 ## Using the repository
 
