@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include tools/sim.mk
 include scripts/signoff.mk
+include formal/mutants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
@@ -18,6 +19,7 @@ help:
 	@echo "make place-bank    partition from RTL through global placement"
 	@echo "make place-slice   top from RTL through global placement"
 	@echo "make model         protocol models (outside CI)"
+	@echo "make mutant-proofs formal proofs of the surviving mutants (outside CI)"
 
 ci:
 	scripts/ci.sh

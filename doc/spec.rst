@@ -567,6 +567,23 @@ timing of ``req_ready`` (a request enters A only when T is free), the blend
 arithmetic (data are marks of the newest copy), and BLEND_PIXELS other than 4.
 The resets and the APB handshake are covered by the slice testbench only.
 
+Mutant proofs
+-------------
+
+Two mutants that the sign-off command's mutant check leaves alive are proved by
+k-induction to change no output (``make mutant-proofs``, with SymbiYosys). Port 3's
+skid with ``second_valid`` stuck at 1 in the head load agrees with the RTL skid on
+ready, on both valid flags and on every valid entry, and a second proof shows that
+nothing in ``ropc_slice`` reads the data of a port head that is not valid. Bank 1's
+eviction assembly with its mode loaded every cycle leaves every output of
+``ropc_evict_fill`` unchanged, with the fill engine and the SRAMs cut at their pins,
+as long as the bank's first eviction word after a reset has quad 0 and its eviction
+mode then changes only with a quad-0 word, which is the order in which the bank
+sequencer sends them. Both copies start alike, the clock gate is modelled as a latch
+and an AND, and a core reset of one or two cycles is not covered, because the bank
+enters reset two cycles after the eviction path and can still send words after the
+path's reset has ended.
+
 Floorplan
 ---------
 

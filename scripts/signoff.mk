@@ -157,11 +157,11 @@ ir-sum-bad:
 	  { echo "ir-sum-bad: the check stopped, but not on the VSS sum"; exit 1; }
 	@echo "ir-sum-bad: the check failed on the bad case, as it must"
 
-own-checks-bad: flat-timing-bad slice-clock-bad constraint-check-bad floorplan-figures-bad ir-sum-bad
+own-checks-bad: flat-timing-bad slice-clock-bad constraint-check-bad floorplan-figures-bad ir-sum-bad mutant-proofs-bad
 
 # own checks after both sign-off runs
 OWN_CHECK_STEPS := flat-timing slice-clock constraint-check floorplan-figures ir-sum slvt-bank slvt-slice \
-  scan-shift-bank scan-shift-slice xcheck-netlists
+  scan-shift-bank scan-shift-slice xcheck-netlists mutant-proofs
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS)/logs
