@@ -218,8 +218,20 @@ committed says so.
      - +8.7
      - 0 overflow
      - 0
-     - die 93,312 um2, IR 0.85% at the top
+     - die 93,312 um2, IR 0.85% at the top, with the banks' power left out (R19)
      - `r18_top_verdict.rst`_
+
+   * - R19
+     - top
+     - ``9f3cbbb``
+     - whole top run after the bank's; every item passed, SIGNOFF FAIL only on four pending rows that nothing failed under
+     - +32.0
+     - 0
+     - +8.7
+     - 0 overflow
+     - 0
+     - die 93,312 um2, IR 1.72% at the top, 171.45 mW
+     - `r19_top_decided.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -239,3 +251,4 @@ committed says so.
 .. _r16_top_signoff.rst: r16_top_signoff.rst
 .. _r17_clean_signoff.rst: r17_clean_signoff.rst
 .. _r18_top_verdict.rst: r18_top_verdict.rst
+.. _r19_top_decided.rst: r19_top_decided.rst

@@ -107,7 +107,9 @@ they come from checks that passed):
 
 The top's IR drop reads half of R16's on the same layout and bench, both at the east strip's mode
 store SRAM. The command's version in R16 was not recorded, so the cause is not known; both
-figures are within the top's 2.0%.
+figures are within the top's 2.0%. (R19 found the cause: this run counted the four banks at no power,
+because the bank's run had emptied its report folder; with the banks counted the drop is 1.72%
+and 1.25% again, and the top's power 171.45 mW instead of 33.37 mW.)
 
 DRC runs on windows that the command draws: 194 of the die's 968 in each run. Two more runs
 with other draws (``--only drc --seed 2`` and ``--seed 3``) also passed with no violation.

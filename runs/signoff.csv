@@ -25,9 +25,13 @@ ropc_slice,bench_workload_start_ns,1128
 ropc_slice,cell_area_um2,7133.67
 ropc_slice,core_area_um2,90531.3
 ropc_slice,die_area_um2,93312
+ropc_slice,excepted_endpoints,336
+ropc_slice,exceptions,18
 ropc_slice,hold_slack_ns,0.00874
+ropc_slice,max_delays_ns,11
 ropc_slice,period_ns,1
-ropc_slice,power_mw,33.3691
+ropc_slice,power_mw,171.454
 ropc_slice,setup_slack_ns,0.032011
 ropc_slice,synth_cells,32355
+ropc_slice,timed_endpoints,43440
 ropc_slice,wire_length_um,669535

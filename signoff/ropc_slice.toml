@@ -1,8 +1,8 @@
 # Slice top: implementation settings beside the specification's limits
 include = "signoff/ropc_slice.limits.toml"
 design = "design.json"
-# The timing audit walks all 1,964 ports twice on one thread, over five hours on this
-# top, and timed out at 240 minutes with patience 4 (R18).
+# The timing audit walks all 1,964 ports twice on one thread. It was stopped at 240 minutes
+# with patience 4 (R18), and took 239 minutes with patience 8 (R19).
 patience = 8
 
 # The final layout: the hold ECO on the routed top (-D stage_dir names another, such as the back end's own).
