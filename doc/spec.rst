@@ -570,7 +570,7 @@ The resets and the APB handshake are covered by the slice testbench only.
 Mutant proofs
 -------------
 
-Two mutants that the sign-off command's mutant check leaves alive are proved by
+Three mutants that the sign-off command's mutant check leaves alive are proved by
 k-induction to change no output (``make mutant-proofs``, with SymbiYosys). Port 3's
 skid with ``second_valid`` stuck at 1 in the head load agrees with the RTL skid on
 ready, on both valid flags and on every valid entry, and a second proof shows that
@@ -583,6 +583,20 @@ sequencer sends them. Both copies start alike, the clock gate is modelled as a l
 and an AND, and a core reset of one or two cycles is not covered, because the bank
 enters reset two cycles after the eviction path and can still send words after the
 path's reset has ended.
+
+The bank's low data SRAM of deep half 1 with its enable stuck at 1 reads in every idle
+cycle and leaves every output of ``ropc_bank`` unchanged in functional mode. Each data
+SRAM is modelled as a read data register that loads a free word at every read, the same
+word in both copies, because writes and addresses are shared. The proof shows that the
+pipeline's destination register and the eviction data register take read data only in
+the cycle after a read that the RTL makes itself, when both copies hold the same word.
+It assumes that scan enable is low, that no two valid ways of a set hold the same tag
+(a line is filled only after a miss in its set) and that the sequencer reads the array
+only while W is empty (it leaves its drain state only on a drained pipeline, and issue
+waits until it is idle again). The last two are properties of the bank that this proof
+does not show. With scan enable high every clock gate is open, so the eviction data
+register loads the mutant SRAM's idle reads and the mutant can be seen at
+``evict_data``.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 # Formal proofs that the mutants which the sign-off command leaves alive change no output
 
-MUTANT_PROOFS := skid_head_load skid_readers assembly_mode
+MUTANT_PROOFS := skid_head_load skid_readers assembly_mode sram_enable
 MUTANT_PROOF = tclsh $(PROJECT_ROOT)/scripts/mutant_proof.tcl
 
 .PHONY: mutant-proofs mutant-proofs-bad

@@ -105,8 +105,20 @@ switch -- $proof {
       "    ropc_evict_assembly u_assembly (" \
       "    ropc_evict_assembly_mutant #(\n      .MUTATED (b == 1)\n    ) u_assembly ("]
   }
+  sram_enable - sram_enable_bad {
+    # The low SRAM of half 1 is enabled in every cycle. The bad case never enables it.
+    set harness sram_enable
+    set enable [expr {$proof eq "sram_enable" ? "ce | (h == 1)" : "ce & (h != 1)"}]
+    mutate ropc_bank_array.sv $work/ropc_bank_array_mutant.sv [list \
+      "module ropc_bank_array (" "module ropc_bank_array_mutant (" \
+      "    ropc_sram_256x64 u_low (\n      .clk   (clk),\n      .ce    (ce)," \
+      "    ropc_sram_256x64 u_low (\n      .clk   (clk),\n      .ce    ($enable),"]
+    mutate ropc_bank.sv $work/ropc_bank_mutant.sv [list \
+      "module ropc_bank #(" "module ropc_bank_mutant #(" \
+      "  ropc_bank_array u_array (" "  ropc_bank_array_mutant u_array ("]
+  }
   default {
-    puts stderr "usage: mutant_proof.tcl skid_head_load|skid_readers|assembly_mode\[_bad\]"
+    puts stderr "usage: mutant_proof.tcl skid_head_load|skid_readers|assembly_mode|sram_enable\[_bad\]"
     exit 2
   }
 }
