@@ -151,18 +151,27 @@ its port registers include those that the scan inputs reach, so it reads more th
 10.1 ps, which counts from the mean of the top's own flops. ``make constraint-check-bad`` fails
 on all three faults of a small bad case.
 
-``make mutant-proofs`` proves two of the three surviving mutants equivalent with SymbiYosys
-(k-induction): port 3's skid with ``second_valid`` stuck at 1 in its head load, and bank 1's
-eviction assembly with its mode loaded every cycle. All three
-proofs passed on main: the mutant skid against the RTL skid at k = 1 (7 s), the slice reading
-nothing of a port head that is not valid at k = 0 (183 s), and the mutant assembly against the
-RTL at the outputs of ``ropc_evict_fill`` at k = 1 (11 s). ``make mutant-proofs-bad`` runs the
-same proofs on mutations that do change outputs, and each failed with a counterexample, as it
-must. The skid mutant is covered by two proofs joined by a written argument, since one
-comparison of the whole front end of the slice did not finish in 15 minutes. The assembly proof
-assumes that the bank's first eviction word after a reset has quad 0 and that its eviction mode
-changes only with a quad-0 word, which is the order in which the bank sequencer sends them, and it
-does not cover a core reset of one or two cycles (see the specification, Mutant proofs).
+``make mutant-proofs`` proves the three surviving mutants equivalent with SymbiYosys (k-induction):
+port 3's skid with ``second_valid`` stuck at 1 in its head load, bank 1's eviction assembly with
+its mode loaded every cycle, and, in the bank, the low data SRAM of deep half 1 with its chip
+enable stuck at 1. The first three proofs passed on main: the mutant skid against the RTL skid at k
+= 1 (7 s), the slice reading nothing of a port head that is not valid at k = 0 (183 s), and the
+mutant assembly against the RTL at the outputs of ``ropc_evict_fill`` at k = 1 (11 s). ``make
+mutant-proofs-bad`` runs the same proofs on mutations that do change outputs, and each failed with
+a counterexample, as it must. The skid mutant is covered by two proofs joined by a written
+argument, since one comparison of the whole front end of the slice did not finish in 15 minutes.
+The assembly proof assumes that the bank's first eviction word after a reset has quad 0 and that
+its eviction mode changes only with a quad-0 word, which is the order in which the bank sequencer
+sends them, and it does not cover a core reset of one or two cycles (see the specification, Mutant
+proofs).
+
+The SRAM proof (``sram_enable``, k = 1, 20 s) was added afterwards, in ``43da675``. With it the
+target ran four proofs, all passing in under three minutes, and ``make mutant-proofs-bad`` saw all
+four bad cases fail. It compares ``ropc_bank`` register by register, with each data SRAM modelled
+as a read register that loads a word shared by both copies. It covers functional mode only, and it
+assumes two properties of the bank that it does not prove: no two valid ways of a set hold the same
+tag, and the sequencer reads the array only while W is empty. With scan enable high every clock
+gate of the RTL opens, and the mutant then shows at ``evict_data``.
 
 Open
 ----
@@ -172,4 +181,5 @@ Open
   which R18's was stopped.
 * ``make signoff`` through both levels and the own checks has not run in one go (about five and a
   half hours here, longer after a rebuild).
-* The bank's surviving mutant (one SRAM chip enable stuck at 1) is argued, not proved.
+* The mutant proofs rest on stated assumptions (see the specification, Mutant proofs); two of
+  the SRAM proof's are properties of the bank that no proof here shows.

@@ -54,10 +54,11 @@ and `make signoff` through both levels and the own checks in one go (about five 
 hours). The timing audit took 239 minutes in R19, a minute under the time-out at which R18's was
 stopped, so whether patience 8 lifts that time-out is not known. The top's input ports carry
 about 4,800 hold delay cells, which R14 traced to the port registers behind their clock gates,
-and the skew across the slice is 79 ps of the 100 ps allowed. Of the three mutants that survive
-the sign-off command's check, two are proved equivalent by `make mutant-proofs`, one of them
-through two proofs joined by a written argument, and the bank's (one SRAM chip enable stuck at
-1) is argued only (R18, R19).
+and the skew across the slice is 79 ps of the 100 ps allowed. The three mutants that survive the
+sign-off command's check are proved equivalent by `make mutant-proofs`, under assumptions that
+the specification lists (Mutant proofs): the skid's through two proofs joined by a written
+argument, and the bank's SRAM enable in functional mode only and on two properties of the bank
+that no proof here shows (R19).
 
 ## Using the repository
 
@@ -73,7 +74,7 @@ targets:
 | `make handoff` | GDS, netlists, SPEF, the partition's LEF and Liberty, and the SDC in `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels, then the project's own checks |
 | `make own-checks`, `make own-checks-bad` | the project's own checks after sign-off, and each of them on its bad case |
-| `make mutant-proofs` | formal proofs that two surviving mutants change no output (outside CI) |
+| `make mutant-proofs` | formal proofs that the surviving mutants change no output (outside CI) |
 | `make equiv-bank` | the placed partition netlist proved equal to the RTL |
 | `make early-bank`, `make early-slice` | the sign-off command's early checks on each level |
 | `make model` | the protocol models (outside CI, needs Debian's `rumur`) |
