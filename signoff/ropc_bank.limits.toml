@@ -42,3 +42,8 @@ min = 1.0
 [[goal]]
 figure = "bench_min_expanded_quads_per_cycle"
 min = 0.25
+
+# outline at RTL freeze: 54% utilization gives a die of 114.804 x 95.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 10911

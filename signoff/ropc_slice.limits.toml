@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: four partitions and their channels give 216 x 432 um
+[[goal]]
+figure = "die_area_um2"
+max = 93312
