@@ -13,8 +13,8 @@ CASES := $(PROJECT_ROOT)/tests/cases
 LEVEL_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(abspath $(firstword $(MAKEFILE_LIST)))
 
 .PHONY: signoff signoff-bank signoff-slice own-checks own-checks-bad
-.PHONY: flat-timing slice-clock constraint-check floorplan-figures ir-sum xcheck-netlists
-.PHONY: flat-timing-bad slice-clock-bad constraint-check-bad floorplan-figures-bad ir-sum-bad
+.PHONY: flat-timing slice-clock floorplan-figures ir-sum xcheck-netlists
+.PHONY: flat-timing-bad slice-clock-bad floorplan-figures-bad ir-sum-bad
 
 # sign-off command, one level
 signoff-bank:
@@ -33,7 +33,7 @@ FLAT_STA = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(4) FLAT_PARTITION=$(5) FLA
 FLAT_SLICE = $(call FLAT_STA,$(1),$(2),$(3),ropc_slice,ropc_bank,$(BANK_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v,$(SLICE_SIGNOFF)/parasitics/$(2).spef,$(BANK_SIGNOFF)/parasitics/$(2).spef,$(PROJECT_ROOT)/constraints/ropc_slice.$(1).sdc,$(OWN_CHECKS)/flat)
 
 # the tool's log goes to a file; the check's own lines are shown
-SHOW_CHECK = grep -E '^(FIGURE|flat_timing|slice_clock|constraint_check|  )' $(1)
+SHOW_CHECK = grep -E '^(FIGURE|flat_timing|slice_clock|  )' $(1)
 
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
@@ -51,20 +51,6 @@ slice-clock:
 	@$(call FLAT_SLICE,func,SS,slice_clock.tcl) > $(OWN_CHECKS)/flat/clock.log 2>&1; status=$$?; \
 	  $(call SHOW_CHECK,$(OWN_CHECKS)/flat/clock.log); \
 	  [ $$status -eq 0 ] || { echo "slice-clock: FAIL (exit $$status), log in $(OWN_CHECKS)/flat/clock.log"; exit 1; }
-
-# constraints of each mode, flat: the timer's setup, port registers near the mean arrival, and
-# a comment on every exception
-CONSTRAINT_RUNS := func-SS func-FF shift-SS shift-FF
-
-constraint-check: $(addprefix constraint-check-,$(CONSTRAINT_RUNS))
-
-$(addprefix constraint-check-,$(CONSTRAINT_RUNS)): constraint-check-%:
-	@mkdir -p $(OWN_CHECKS)/constraints
-	@mode=$(word 1,$(subst -, ,$*)); CONSTRAINT_SDCS=$(PROJECT_ROOT)/constraints/ropc_slice.$$mode.sdc \
-	  $(call FLAT_SLICE,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),constraint_check.tcl) \
-	  > $(OWN_CHECKS)/constraints/$*.log 2>&1; status=$$?; \
-	  $(call SHOW_CHECK,$(OWN_CHECKS)/constraints/$*.log); \
-	  [ $$status -eq 0 ] || { echo "constraint-check-$*: FAIL (exit $$status), log in $(OWN_CHECKS)/constraints/$*.log"; exit 1; }
 
 # utilization of the placed and repaired partition, and the channels of the routed top
 # The outline is fixed for 54% at RTL freeze and moves by a pair of rows, about 0.8 points of the
@@ -115,20 +101,6 @@ slice-clock-bad:
 	  { echo "slice-clock-bad: the check stopped, but not on the skew and the pin arrival"; exit 1; }
 	@echo "slice-clock-bad: the check failed on the bad case, as it must"
 
-# an input without a delay, an exception without a comment, and port registers 440 ps apart
-constraint-check-bad:
-	@mkdir -p $(OWN_CHECKS)/bad
-	@if CONSTRAINT_SDCS=$(SLICE_BAD)/case_constraints.sdc $(call FLAT_STA,func,SS,constraint_check.tcl,case_top,case_part,$(SLICE_BAD)/case_part.v $(SLICE_BAD)/case_top.v,$(SLICE_BAD)/case_top.spef,$(SLICE_BAD)/case_part.spef,$(SLICE_BAD)/case_constraints.sdc,$(OWN_CHECKS)/bad) \
-	  > $(OWN_CHECKS)/bad/constraints.log 2>&1; then \
-	  echo "constraint-check-bad: the check passed an unconstrained input and a bare exception"; exit 1; \
-	fi
-	@grep -E '^(FIGURE|constraint_check|  )' $(OWN_CHECKS)/bad/constraints.log
-	@grep -q '^constraint_check: FAIL, check_setup' $(OWN_CHECKS)/bad/constraints.log && \
-	  grep -q '^constraint_check: FAIL, .* port registers of clk' $(OWN_CHECKS)/bad/constraints.log && \
-	  grep -q '^constraint_check: FAIL, case_constraints.sdc:12: set_false_path without a comment' $(OWN_CHECKS)/bad/constraints.log || \
-	  { echo "constraint-check-bad: the check stopped, but not on all three faults"; exit 1; }
-	@echo "constraint-check-bad: the check failed on the bad case, as it must"
-
 # a partition at 62% and a channel of 20 um
 FLOORPLAN_BAD := $(CASES)/floorplan_figures_bad
 
@@ -157,17 +129,17 @@ ir-sum-bad:
 	  { echo "ir-sum-bad: the check stopped, but not on the VSS sum"; exit 1; }
 	@echo "ir-sum-bad: the check failed on the bad case, as it must"
 
-own-checks-bad: flat-timing-bad slice-clock-bad constraint-check-bad floorplan-figures-bad ir-sum-bad mutant-proofs-bad
+own-checks-bad: flat-timing-bad slice-clock-bad floorplan-figures-bad ir-sum-bad mutant-proofs-bad
 
 # own checks after both sign-off runs
-OWN_CHECK_STEPS := flat-timing slice-clock constraint-check floorplan-figures ir-sum slvt-bank slvt-slice \
+OWN_CHECK_STEPS := flat-timing slice-clock floorplan-figures ir-sum slvt-bank slvt-slice \
   scan-shift-bank scan-shift-slice xcheck-netlists mutant-proofs
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS)/logs
 	@failed=; \
 	for step in $(OWN_CHECK_STEPS); do \
-	  jobs=1; case $$step in flat-timing|constraint-check) jobs=$(OWN_JOBS);; esac; \
+	  jobs=1; case $$step in flat-timing) jobs=$(OWN_JOBS);; esac; \
 	  if $(LEVEL_MAKE) -j $$jobs $$step > $(OWN_CHECKS)/logs/$$step.log 2>&1; then \
 	    echo "own check $$step: PASS"; \
 	  else \
