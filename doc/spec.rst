@@ -91,7 +91,8 @@ Bank
 Each bank holds the tiles with ``tile[1:0]`` equal to its number, in 32 lines of
 8 sets and 4 ways. Tags, valid, dirty and a 3-bit tree pseudo-LRU per set are
 flops. Every quad of every line has two more state flops, an expanded bit and a
-location bit (256 flops a bank).
+location bit (256 flops a bank). A line is filled only after a miss in its set,
+so no two valid ways of a set hold the same tag, and at most one way hits.
 
 Data array mapping
 ~~~~~~~~~~~~~~~~~~
@@ -108,6 +109,13 @@ uses its four plane words. A reduced quad uses one word, which its location bit
 puts in the plane 0 row (location 0) or the plane 1 row (location 1). These two
 rows lie in opposite halves. For example, quad 1 of line 3 at location 0 is in
 half 1, row ``{3, 0, 0, 0}``, and at location 1 in half 0, row ``{3, 0, 0, 1}``.
+
+A data SRAM is enabled only in a cycle that writes it or reads it, because an
+enabled macro draws its read power. A read is made only for data that the bank
+takes in the next cycle: the destination register of R (when R has no forwarding
+source), the eviction data register, or the reduce test, which compares the read
+word with that register. The two macros of a deep half share their enable, write
+enable and address.
 
 Hit pipeline
 ~~~~~~~~~~~~
@@ -220,6 +228,11 @@ inside a plane. A reduced quad's word stands for every plane, and an expanded
 quad sends its plane word. A plane needs one credit, taken at its first word, and
 the bank holds one credit after reset.
 
+The eviction path relies on two rules of this port. After a reset of the bank
+(``rst_n`` registered once), the first eviction word has quad 0. From that word
+on, ``evict_mode`` changes only in a cycle that carries a quad-0 word, because
+the bank loads the mode with every word and one write-back carries one mode.
+
 After the last eviction word has left, the bank pulses ``miss_valid``. The fill
 arrives as 4 words (CLEAR, REDUCED) or 16 words (EXPANDED). Every fill word is
 written at location 0 with expanded bits equal to ``fill_mode == EXPANDED``. The
@@ -228,6 +241,10 @@ line becomes valid and clean, and the request is replayed through T.
 Flush writes back every valid dirty line and then invalidates all lines. Clear
 invalidates all lines without write-back. A bank takes either only when it holds
 no request, and its ready is low while ``ctl_busy`` is high.
+
+The sequencer reads the data array only while W is empty. After a miss it leaves
+its drain state only when R, B and W are empty, T issues nothing while the
+sequencer works, and a Flush comes only to a bank that holds no request.
 
 Top
 ---
@@ -593,10 +610,84 @@ the cycle after a read that the RTL makes itself, when both copies hold the same
 It assumes that scan enable is low, that no two valid ways of a set hold the same tag
 (a line is filled only after a miss in its set) and that the sequencer reads the array
 only while W is empty (it leaves its drain state only on a drained pipeline, and issue
-waits until it is idle again). The last two are properties of the bank that this proof
-does not show. With scan enable high every clock gate is open, so the eviction data
-register loads the mutant SRAM's idle reads and the mutant can be seen at
-``evict_data``.
+waits until it is idle again). The last two are rules of the bank (Bank, and Miss,
+eviction and fill) that this proof does not show. With scan enable high every clock
+gate is open, so the eviction data register loads the mutant SRAM's idle reads and the
+mutant can be seen at ``evict_data``.
+
+Assumptions checked in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's benches may drive and read only the ports of the design, and
+what they assert is checked in every run of the command's bench, coverage, mutant and
+netlist checks. The bank bench asserts both eviction-port rules at the bank's own port, with the
+bank's registered reset. It also asserts that no request retires from ``ctl_evict``
+to the last word of that write-back, which is as much of the drained sequencer
+reads as the ports show.
+
+The other rules need internal signals. ``make bench-assertions`` runs every run of
+both benches in the simulator on the RTL, with ``tb/ropc_bank_assertions.sv`` bound
+into every bank and ``tb/ropc_slice_assertions.sv`` into the eviction path. In every
+bank they assert the data SRAM enable rule of Data array mapping in both directions
+(a read of a macro is taken in the next cycle by one of the three readers, and read
+data are taken only after a read of both macros of their half), that no two valid
+ways of a set hold one tag and at most one way hits, and that the sequencer reads
+the array only while W is empty. At the eviction path they assert both
+eviction-port rules for each bank, with the path's reset, as the assembly proof
+assumes them. ``make bench-assertions-bad`` runs the benches on bad copies of one
+RTL file each (tests/cases), and every run fails on its own assertion.
+
+.. list-table:: Bad cases of the bench assertions
+   :header-rows: 1
+
+   * - case
+     - change
+     - bench
+     - failing assertion
+   * - ``sram_enable_stuck``
+     - half 1's low data SRAM enabled in every cycle (the surviving mutant)
+     - bank, slice
+     - an SRAM read with no reader taking its data
+   * - ``sram_enable_lost``
+     - half 1's low data SRAM never enabled
+     - bank
+     - read data taken without a read
+   * - ``duplicate_tag``
+     - a fill also writes its tag into the neighbouring way
+     - bank
+     - two valid ways hold one tag, and two ways hit
+   * - ``drain_skipped``
+     - a miss goes from idle straight to the victim choice
+     - bank
+     - the sequencer reads while W holds a write, and a request retires during the
+       write-back
+   * - ``evict_mode_free``
+     - the eviction mode register loads in every cycle
+     - bank, slice
+     - the mode changes without a quad-0 word
+   * - ``evict_quad_skew``
+     - each eviction word carries the quad of the word after it
+     - bank, slice
+     - a word with quad 1 comes before any quad-0 word
+
+What stays open:
+
+* The assertions check the rules on the benches' traffic and prove nothing, so one
+  hitting way and drained sequencer reads stay assumptions of the SRAM enable proof.
+* The sign-off command's mutant check still leaves the SRAM enable mutant alive. Its
+  benches cannot see the SRAM pins, and the mutant changes no output in functional
+  mode, so only ``make bench-assertions`` catches it.
+* Scan enable low stays an assumption. Every bench holds ``scan_en`` low, and shift
+  mode is simulated only by the scan shift check.
+* A netlist has no internal names, and the sign-off command's netlist runs carry only
+  the port checks. The SRAM macros keep their pins, so a netlist run could check that
+  both macros of a half share enable, write enable and address and that at most one
+  half is read in a cycle, but none does. The exact enable rule needs the readers'
+  flags, which only the RTL has.
+* No bench run is shown to reset the core for one or two cycles in the middle of a
+  write-back, so the case that the assembly proof leaves out stays unchecked.
+* The skid proofs stay joined by the written argument, which concerns the reset state
+  of two copies of the design and gives a bench nothing to check.
 
 Floorplan
 ---------

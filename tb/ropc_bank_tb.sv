@@ -158,6 +158,13 @@ module ropc_bank_tb;
   longint last_ret;
   int drained_evictions;
 
+  // eviction port and write-back rules
+  bit bank_reset;
+  bit bank_reset_seen;
+  bit evict_mode_locked;
+  logic [1:0] evict_last_mode;
+  bit writeback_open;
+
   // fill responder
   fill_word_t fill_words[$];
   bit fill_active;
@@ -345,6 +352,7 @@ module ropc_bank_tb;
     fill_active = 1'b0;
     fill_finishing = 1'b0;
     wb_active = 1'b0;
+    writeback_open = 1'b0;
     bank_credits = 1;
     cmd_request = CMD_NONE;
     if (cmd_active) cmd_finished++;
@@ -433,6 +441,7 @@ module ropc_bank_tb;
       dirty[wb_tile] = 1'b0;
       quad_expanded[wb_tile] = 4'h0;
       wb_active = 1'b0;
+      writeback_open = 1'b0;
       writebacks++;
       writebacks_since_miss++;
       last_victim = wb_tile;
@@ -780,6 +789,35 @@ module ropc_bank_tb;
     if (ctl_evict && ret_valid) fail("write-back started while the last write of a request was still in W");
     if (ctl_evict && !cmd_active && cycle - last_ret <= 3) drained_evictions++;
     if (ret_valid) last_ret = cycle;
+
+    // The bank reads the words of a write-back only with W empty, so no request retires from
+    // ctl_evict to the last eviction word.
+    if (ctl_evict) writeback_open = 1'b1;
+    writeback_drained: assert (!(ret_valid && writeback_open))
+      else fail($sformatf("request %0d retired during a write-back", ret_index));
+  endfunction
+
+  // After the bank's reset the first eviction word has quad 0, and from that word on
+  // evict_mode changes only with a quad-0 word. The bank's reset is rst_n registered once.
+  function automatic void check_evict_port();
+    bit quad_0_word;
+    quad_0_word = evict_valid === 1'b1 && evict_quad == 2'd0;
+    if (bank_reset_seen) begin
+      if (!bank_reset && evict_valid === 1'b1 && !quad_0_word) begin
+        evict_quad_0_first: assert (evict_mode_locked)
+          else fail($sformatf("eviction port: quad %0d sent before any quad-0 word since reset", evict_quad));
+      end
+      if (evict_mode_locked && !quad_0_word) begin
+        evict_mode_with_quad_0: assert (evict_mode === evict_last_mode)
+          else fail($sformatf("eviction port: mode changed from %0d to %0d without a quad-0 word", evict_last_mode,
+                              evict_mode));
+      end
+    end
+    evict_last_mode = evict_mode;
+    if (bank_reset) evict_mode_locked = 1'b0;
+    else if (quad_0_word) evict_mode_locked = 1'b1;
+    if (bank_reset) bank_reset_seen = 1'b1;
+    bank_reset = !rst_n;
   endfunction
 
   // drivers
@@ -844,6 +882,7 @@ module ropc_bank_tb;
     bit accepted;
     cycle++;
     accepted = 1'b0;
+    check_evict_port();
     live = rst_n && seen_reset_1 && seen_reset_2;
     if (rst_n && !seen_reset_1 && req_valid) release_requests++;
     if (!rst_n && seen_reset_1) start_reset();
@@ -1803,6 +1842,9 @@ module ropc_bank_tb;
     was_live = 1'b0;
     last_ret = 0;
     drained_evictions = 0;
+    bank_reset = 1'b0;
+    bank_reset_seen = 1'b0;
+    writeback_open = 1'b0;
     latency_last = -1;
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 4; c++) begin
