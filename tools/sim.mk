@@ -126,3 +126,85 @@ scan-shift-bad:
 	  echo "scan-shift-bad: the simulation passed a flop that cannot shift"; exit 1; \
 	fi
 	@echo "scan-shift-bad: the check failed on every bad case, as it must"
+
+# Testbench runs with assertions on the RTL's internal signals: the data SRAM enable rule, one
+# hitting way and drained sequencer reads in every bank (tb/ropc_bank_assertions.sv), and the rules
+# of each bank's eviction port at the eviction path (tb/ropc_slice_assertions.sv). The sign-off
+# command's benches may not reach inside the design, so these files are bound in here, on RTL only.
+ASSERT_WORK ?= $(SIM_CHECKS)/bench-assertions
+assert_design = $(if $(filter bank,$(1)),designs/ropc_bank.json,design.json)
+
+# file list; $(1) bank or slice, $(2) work folder, $(3) RTL file that replaces its namesake in rtl/
+define assert_files
+	mkdir -p $(2) && \
+	{ jq -r '.files[]' $(call assert_design,$(1)) && \
+	  printf '%s\n' tests/models/icg_cell.v sim/fakeram_256x64.v $(if $(filter slice,$(1)),sim/fakeram7_64x256.v) && \
+	  jq -r '.bench.files[]' $(call assert_design,$(1)) && \
+	  printf '%s\n' tb/ropc_bank_assertions.sv $(if $(filter slice,$(1)),tb/ropc_slice_assertions.sv); } \
+	  $(if $(3),| sed 's#^rtl/$(notdir $(3))$$#$(3)#') > $(2)/files.f
+endef
+
+# one bench run; $(1) level, $(2) work folder, $(3) plusargs, $(4) log
+assert_run = poppy sim -f $(2)/files.f --top ropc_$(1)_tb --seed 1 --threads 2 --build-threads 2 \
+  --cache $(2)/cache --stop-after-errors 50 $(3) > $(4) 2>&1
+
+.PHONY: bench-assertions bench-assertions-bank bench-assertions-slice bench-assertions-bad
+
+bench-assertions: bench-assertions-bank bench-assertions-slice
+
+# every run of the level's bench, each ending in BENCH PASS with no failed assertion
+bench-assertions-bank bench-assertions-slice: bench-assertions-%:
+	@cd $(SIM_ROOT) && $(call assert_files,$*,$(ASSERT_WORK)/$*)
+	@cd $(SIM_ROOT); design=$(call assert_design,$*); work=$(ASSERT_WORK)/$*; \
+	period=$$(jq -r '.clocks[0].period_ns' $$design); runs=0; failed=; \
+	while read -r args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); runs=$$((runs + 1)); \
+	  $(call assert_run,$*,$$work,$$args +period_ns=$$period,$$work/$$name.log); status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $$work/$$name.log | tail -1)" != "BENCH PASS" ]; then \
+	    grep -m5 -E '^ERROR|BENCH FAIL' $$work/$$name.log; failed="$$failed $$name"; \
+	  fi; \
+	done < <(jq -r '.bench.plusargs[]' $$design); \
+	[ $$runs -gt 0 ] || { echo "bench-assertions-$*: FAIL, no runs read from $$design"; exit 1; }; \
+	[ -z "$$failed" ] || { echo "bench-assertions-$*: FAIL,$$failed (logs in $$work)"; exit 1; }; \
+	echo "bench-assertions-$*: PASS, $$runs runs with the assertions bound in"
+
+# Bad copies of one RTL file each in tests/cases. Every run must fail and print its messages.
+# $(1) case, $(2) file, $(3) level, $(4) plusargs, $(5) messages, one a word (+ for space)
+define assert_bad
+	@cd $(SIM_ROOT) && $(call assert_files,$(3),$(ASSERT_WORK)/bad/$(1)-$(3),tests/cases/$(1)/$(2))
+	@cd $(SIM_ROOT); work=$(ASSERT_WORK)/bad/$(1)-$(3); \
+	grep -qx 'tests/cases/$(1)/$(2)' $$work/files.f || { echo "bench-assertions-bad: $(1) replaces no file"; exit 1; }; \
+	if $(call assert_run,$(3),$$work,$(4),$$work/sim.log) && \
+	    [ "$$(grep -v '^\s*$$' $$work/sim.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "bench-assertions-bad: the $(3) bench passed $(1)"; exit 1; \
+	fi; \
+	for message in $(5); do \
+	  if ! grep -qF "$${message//+/ }" $$work/sim.log; then \
+	    grep -m5 -E '^ERROR' $$work/sim.log; \
+	    echo "bench-assertions-bad: the $(3) bench failed on $(1) but did not print '$${message//+/ }'"; exit 1; \
+	  fi; \
+	done; \
+	grep -m1 -F "$$(echo '$(firstword $(5))' | tr '+' ' ')" $$work/sim.log | sed 's/^/  /'; \
+	echo "bench-assertions-bad: $(1) fails the $(3) bench on its assertion"
+endef
+
+bench-assertions-bad:
+	$(call assert_bad,sram_enable_stuck,ropc_bank_array.sv,bank,+test=workload,\
+	  half+1+low+SRAM+read+with+no+reader+taking+its+data)
+	$(call assert_bad,sram_enable_stuck,ropc_bank_array.sv,slice,+test=workload,\
+	  half+1+low+SRAM+read+with+no+reader+taking+its+data)
+	$(call assert_bad,sram_enable_lost,ropc_bank_array.sv,bank,+test=workload,\
+	  read+data+of+half+1+taken+without+a+read+of+both+its+SRAMs)
+	$(call assert_bad,duplicate_tag,ropc_bank_state.sv,bank,+test=workload,\
+	  both+hold+tag hit+at+once)
+	$(call assert_bad,drain_skipped,ropc_bank_sequencer.sv,bank,+test=miss_evict,\
+	  the+sequencer+reads+the+array+while+W+holds+a+write retired+during+a+write-back)
+	$(call assert_bad,evict_mode_free,ropc_bank_sequencer.sv,bank,+test=miss_evict,\
+	  eviction+port:+mode+changed)
+	$(call assert_bad,evict_mode_free,ropc_bank_sequencer.sv,slice,+test=writeback_remiss,\
+	  evict_mode_with_quad_0:)
+	$(call assert_bad,evict_quad_skew,ropc_bank_sequencer.sv,bank,+test=miss_evict,\
+	  sent+before+any+quad-0+word+since+reset)
+	$(call assert_bad,evict_quad_skew,ropc_bank_sequencer.sv,slice,+test=workload,\
+	  evict_quad_0_first:)
+	@echo "bench-assertions-bad: every bad copy failed on its own assertion, as it must"
