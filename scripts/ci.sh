@@ -47,6 +47,7 @@ step flow-bank make flow-ci kit-bad
 step slvt-bank make slvt-bank slvt-bad
 step xcheck make xcheck-bank xcheck-slice xcheck-bad
 step scan-shift-bank make scan-shift-bank scan-shift-bad
+step bench-assertions make bench-assertions bench-assertions-bad
 
 # constraints and taps on both levels
 step early-bank make early-bank

@@ -129,18 +129,23 @@ ir-sum-bad:
 	  { echo "ir-sum-bad: the check stopped, but not on the VSS sum"; exit 1; }
 	@echo "ir-sum-bad: the check failed on the bad case, as it must"
 
-own-checks-bad: flat-timing-bad slice-clock-bad floorplan-figures-bad ir-sum-bad mutant-proofs-bad
+own-checks-bad: flat-timing-bad slice-clock-bad floorplan-figures-bad ir-sum-bad mutant-proofs-bad bench-assertions-bad
 
 # own checks after both sign-off runs
+# Scan shift reads the signed-off netlists: the top's routed ECO adds hold buffers after the base route.
 OWN_CHECK_STEPS := flat-timing slice-clock floorplan-figures ir-sum slvt-bank slvt-slice \
-  scan-shift-bank scan-shift-slice xcheck-netlists mutant-proofs
+  scan-shift-bank scan-shift-slice xcheck-netlists bench-assertions mutant-proofs
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS)/logs
 	@failed=; \
 	for step in $(OWN_CHECK_STEPS); do \
-	  jobs=1; case $$step in flat-timing) jobs=$(OWN_JOBS);; esac; \
-	  if $(LEVEL_MAKE) -j $$jobs $$step > $(OWN_CHECKS)/logs/$$step.log 2>&1; then \
+	  jobs=1; netlists=; \
+	  case $$step in \
+	    flat-timing) jobs=$(OWN_JOBS);; \
+	    scan-shift-*) netlists="SCAN_NETLIST_BANK=$(BANK_SIGNOFF)/layout/final.v SCAN_NETLIST_SLICE=$(SLICE_SIGNOFF)/layout/final.v";; \
+	  esac; \
+	  if $(LEVEL_MAKE) -j $$jobs $$step $$netlists > $(OWN_CHECKS)/logs/$$step.log 2>&1; then \
 	    echo "own check $$step: PASS"; \
 	  else \
 	    echo "own check $$step: FAIL, log in $(OWN_CHECKS)/logs/$$step.log"; failed="$$failed $$step"; \
