@@ -8,10 +8,9 @@ with that edge toward its L2 slice. Ports and registers are described in the Son
 interface document, and the behaviour in the Songlark-ROPC specification.
 
 Every figure below names the run that made it, and the table of runs (Runs) gives its commit.
-The partition is signed off (R18, and again in R20). The top is not signed off yet. Its last
-whole run, R19, passed every item of every check but ended in SIGNOFF FAIL on four stale pending
-rows, and R20's run of the top had not ended when its session closed. The layout is the same in
-R14 to R20. The SRAM views are typical-only, so every timing, power and IR figure
+Both levels are signed off: ``make signoff`` in one go ended in SIGNOFF PASS on the partition
+and then on the top (R20). The layout is the same in R14 to R20, so figures of R19 hold for it
+too. The SRAM views are typical-only, so every timing, power and IR figure
 that rests on them is an estimate.
 
 Outline and pins

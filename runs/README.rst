@@ -232,6 +232,28 @@ committed says so.
      - 0
      - die 93,312 um2, IR 1.72% at the top, 171.45 mW
      - `r19_top_decided.rst`_
+   * - R20
+     - both
+     - ``c1389ac``
+     - ``make signoff`` in one go from a clean clone, alone; SIGNOFF PASS on the bank and the top, every own check passed (390 min)
+     - bank +13.3, top +32.0
+     - 0
+     - bank +7.0, top +8.7
+     - 0 overflow
+     - 0
+     - layouts rebuilt byte for byte; dies 10,910.97 and 93,312 um2 (goals met); IR 0.41% and 1.72%; 34.52 and 171.45 mW
+     - `r20_release_signoff.rst`_
+   * - R21
+     - both
+     - ``296c277`` (before commit)
+     - hand-off views built and read back on the R19 build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pins of every view agree; standalone SDC within 0.05 ps of the project SDC
+     - `r21_handoff_views.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -252,3 +274,5 @@ committed says so.
 .. _r17_clean_signoff.rst: r17_clean_signoff.rst
 .. _r18_top_verdict.rst: r18_top_verdict.rst
 .. _r19_top_decided.rst: r19_top_decided.rst
+.. _r20_release_signoff.rst: r20_release_signoff.rst
+.. _r21_handoff_views.rst: r21_handoff_views.rst

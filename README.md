@@ -5,60 +5,92 @@ blended 2x2 quads from four request ports, keeps 4x4-pixel tiles with 4x multisa
 in four cache banks, blends four pixels a cycle in each bank, and writes tiles back to its L2
 slice either reduced (one 512-bit plane, when the four samples of every pixel are equal) or
 expanded (four planes). The slice is one hardened partition (`ropc_bank`) placed four times and
-a top (`ropc_slice`), with 20 SRAMs in all. The specification is [doc/spec.rst](doc/spec.rst)
-and the ports and registers are in [doc/interface.rst](doc/interface.rst).
+a top (`ropc_slice`), with 20 SRAMs in all. The specification is [doc/spec.rst](doc/spec.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), and the notes for the
+team that places the slice are in [doc/integration.rst](doc/integration.rst).
 
 ![The routed slice: four partitions stacked in the middle column, the eviction and tile-state SRAMs in the east strip](doc/img/ropc_slice_routed.png)
 
-The picture is drawn by `flow/scripts/picture.tcl` at `make eco-slice` (run R14) and scaled to
-300 pixels wide.
+The picture is drawn by `flow/scripts/picture.tcl` at `make eco-slice` and scaled to 300 pixels
+wide. The layout has not changed since run R14, and R20 rebuilt it byte for byte.
 
 ## Status
 
-The design is **not signed off**. The bank partition is: its runs R15 and R18 ended in SIGNOFF
-PASS. The top's whole run R19 decided every check and every item passed, among them slack,
-clocks, constraints, exceptions, LVS, DRC, routing, equivalence, crossings, IR, bench, coverage,
-gate simulation and mutants. Its verdict was nevertheless SIGNOFF FAIL, because four rows of the
-pending list, written when R18's timing audit had timed out, no longer had anything under them.
-The list is now empty, and the top needs one more whole run (about four and a quarter hours,
-239 minutes of it in the timing audit) to end in SIGNOFF PASS. The runs behind
-every figure are in [runs/README.rst](runs/README.rst) with their commits. The RTL was frozen at
-`4045035`. One change came after the freeze, from a second review of the plan, and touched the
-top only (R14; see the specification, RTL freeze).
+Both levels are **signed off**. Run R20 made `make signoff` in one go on a clean clone of
+`c1389ac`, with no other sign-off run beside it (its record lists what did run beside it). The flow rebuilt both layouts byte for byte from RTL, and the
+sign-off command ended in SIGNOFF PASS on `ropc_bank` (29 checks passed) and then on
+`ropc_slice` (30 passed), with the outline at RTL freeze as a goal on die area at both levels.
+Every own check passed after them, and `make signoff` ended with `SIGNOFF SUMMARY: PASS after
+390 min, both levels and every own check`. Every figure below comes from R20 unless its run
+says otherwise. The runs behind every figure are in [runs/README.rst](runs/README.rst) with
+their commits. The RTL was frozen at `4045035`, and one change after the freeze touched the top
+only (R14; see the specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R15 (bank bench) |
-| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R15 |
-| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R15 |
-| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R18 (slice bench) |
-| withdrawn 256x128 shape | appears nowhere | none found; the kit set-up stops on a platform that names it | R9 |
-| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +32.0 ps, flat across levels +13.4 ps | R18 (bank), R19, R19 own checks |
-| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +8.7 ps (FF), flat +8.7 ps (FF) | R18 (bank), R19, R19 own checks |
-| SLVT share at each level | at most 28% | bank 25.2%, top 2.0% (placed netlists) | R19 own checks |
-| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R10 (same layout as R15) |
-| top clock to the partition pins | 280 ps | 242 to 264 ps (trunk) | R19 own checks |
-| slice insertion delay and skew | 595 ps and 100 ps | 463 ps and 79 ps | R19 own checks |
-| top port registers against the mean clock arrival | 5% of the period (50 ps on clk) | 10.1 ps | R19 |
-| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R19 own checks |
-| channels between partitions | at most 12 um | 6.48 um | R19 own checks |
-| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS, 2.13% summed | R18 (bank), R19, R19 own checks |
+| hit latency, uncontended | at most 7 cycles | 4 reduced, 7 expanded or partial | R20 (bank bench) |
+| reduced quads a cycle, one bank, any order | at least 1.0 | 1.000 in every run | R20 |
+| expanded quads a cycle, one bank | at least 0.25 | 0.250 | R20 |
+| quads a cycle, slice, four ports | at least 4.0 | 4.000 | R20 (slice bench) |
+| withdrawn 256x128 shape | appears nowhere | none found; the kit set-up stops on a platform that names it | R9, and every CI run |
+| setup at SS, 5% OCV, 30 ps | slack at least 0 | bank +13.3 ps, top +32.0 ps, flat across levels +13.4 ps | R20 |
+| hold at SS and FF, 8 ps | slack at least 0 | bank +7.0 ps (FF), top +8.7 ps (FF), flat +8.7 ps (FF) | R20 |
+| SLVT share at each level | at most 28% | bank 25.2%, top 2.0% (placed netlists) | R20 own checks |
+| partition insertion delay and skew | 250 ps and 40 ps | 196 ps and 19 ps | R20 |
+| top clock to the partition pins | 280 ps | 242 to 264 ps (trunk) | R20 own checks |
+| slice insertion delay and skew | 595 ps and 100 ps | 463 ps and 79 ps | R20 own checks |
+| top port registers against the mean clock arrival | 5% of the period (50 ps on clk) | 10.1 ps | R20 |
+| partition utilization | 54% at RTL freeze | 54.6% after placement and repair | R20 own checks |
+| die area (outline at RTL freeze) | 10,911 um2 partition, 93,312 um2 slice | 10,911 um2 (114.804 x 95.04 um) and 93,312 um2 (216 x 432 um) | R20 |
+| channels between partitions | at most 12 um | 6.48 um | R20 own checks |
+| static IR drop, a rail | 3% (1.0% partition, 2.0% top) | bank 0.41%, top 1.72% VDD and 1.25% VSS; summed 2.13% VDD and 1.63% VSS | R20, R20 own checks |
+| power on the workload, TT | none | bank 34.52 mW, slice 171.45 mW (estimate, typical-only SRAM views) | R20 |
 | cells | 24,000 partition, 15,000 top (estimates) | 26,262 and 32,363 after synthesis | R15, R14 |
-| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 29 and 19 | R18 (bank), R19 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | R18 (bank), R19 |
+| mutants caught | 26 of 30, 14 of 20 control | bank 29 and 20, slice 29 and 19 | R20 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R20 |
 
 Figures that rest on the SRAMs rest on typical-only views and are estimates.
 
-Open: one more whole sign-off run of the top, alone on the machine, with the pending list empty,
-and `make signoff` through both levels and the own checks in one go (about five and a half
-hours). The timing audit took 239 minutes in R19, a minute under the time-out at which R18's was
-stopped, so whether patience 8 lifts that time-out is not known. The top's input ports carry
-about 4,800 hold delay cells, which R14 traced to the port registers behind their clock gates,
-and the skew across the slice is 79 ps of the 100 ps allowed. The three mutants that survive the
-sign-off command's check are proved equivalent by `make mutant-proofs`, under assumptions that
-the specification lists (Mutant proofs): the skid's through two proofs joined by a written
-argument, and the bank's SRAM enable in functional mode only and on two properties of the bank
-that no proof here shows (R19).
+### Exit criteria
+
+- Sign-off passes on the partition and the top: SIGNOFF PASS on both levels in R20
+  (`make signoff` in one go), and on the partition in R15 and R18 as well.
+- Hit latency is measured at 7 cycles or less (4 and 7, bank bench), and the withdrawn shape
+  appears nowhere (the kit set-up removes it and stops on a platform that names it, `make
+  kit-bad`): R20 and every CI run.
+- The sustained reduced-tile run measures four quads a cycle: 4.000 (slice bench, R20).
+- Handed over: `make handoff` builds GDS, netlists, SPEF, LEF and Liberty of both levels (the
+  slice's own abstract included), standalone constraints by level, mode and corner, and the scan
+  description; R21 read every view back.
+
+Open after 1.0. The top's input ports carry about 5,800 hold delay cells (R14), and the skew
+across the slice is 79 ps of the 100 ps allowed (R20 own checks). Both are left for after the
+release, so that the signed-off layout stays as it is. The sign-off command's benches may drive
+and read only the ports, so its mutant check still leaves three mutants alive: port 3's skid head
+load, bank 1's eviction mode and a data SRAM's enable stuck at 1. `make mutant-proofs` proves them
+equivalent under stated assumptions, and `make bench-assertions` now asserts those assumptions
+that a bench can see (the data SRAM enable rule, one hitting way, drained sequencer reads and the
+eviction-port rules) on internal signals in every run of both benches, and catches the SRAM
+enable mutant. One hitting way and drained sequencer reads are still not proved, and a core reset
+of one or two cycles during a write-back is not covered (see the specification, Mutant proofs).
+The top's timing audit took about 304 minutes in R20, against 239 in R19, for a reason not found; at
+patience 8 its time-out lies beyond that.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout is the one that R20 signed off on a clean
+clone of `c1389ac`: the commits after it add bench assertions, the hand-off writers and readers
+and documents, and change no file that builds the layout. To rebuild it from a clean clone:
+
+| command | what it does | time here |
+|---|---|---|
+| `make signoff` | both levels from RTL to GDS, the sign-off command on the partition and then the top, then the own checks | 390 minutes in R20 (19 of flow, 19 of the partition's sign-off, 314 of the top's, 48 of own checks) |
+| `make handoff` | the views in `build/handoff/` (table in the integration notes, Hand-off views) | about 30 minutes on one thread |
+| `make handoff-check` | the views read back in the timer and KLayout | about 45 minutes on one thread |
+
+Not run for 1.0: `make handoff` and `make handoff-check` at the release commit itself (R21 built
+and read the views on the same layout, with the scripts before they were committed), and any
+capture-mode or at-speed test, which the specification does not ask for. The release notes are the open items above.
 
 ## Using the repository
 
@@ -71,9 +103,11 @@ targets:
 | `make place-bank` | partition from RTL through synthesis, floorplan, scan and global placement |
 | `make place-slice` | top through placement, with the partition's views |
 | `make final-bank`, `make final-slice` | each level through clock tree, routing, fill and GDS |
-| `make handoff` | GDS, netlists, SPEF, the partition's LEF and Liberty, and the SDC in `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels, then the project's own checks |
+| `make handoff` | GDS, netlists, SPEF, LEF and Liberty of both levels, standalone SDC and the scan description in `build/handoff/` |
+| `make handoff-check`, `make handoff-check-bad` | the hand-off read back as an integrator reads it, and both readers on altered views |
 | `make own-checks`, `make own-checks-bad` | the project's own checks after sign-off, and each of them on its bad case |
+| `make bench-assertions`, `make bench-assertions-bad` | both benches on the RTL with assertions on internal signals, and six bad RTL copies |
 | `make mutant-proofs` | formal proofs that the surviving mutants change no output (outside CI) |
 | `make equiv-bank` | the placed partition netlist proved equal to the RTL |
 | `make early-bank`, `make early-slice` | the sign-off command's early checks on each level |
@@ -82,19 +116,20 @@ targets:
 
 Tools this project needs: the sign-off command `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-Verilator, `rumur`, and SymbiYosys with Yices for the mutant proofs. The synthesis, layout, equivalence and simulation tools, their versions
-and which one runs each step are in [tools/README.rst](tools/README.rst).
+KLayout, Verilator, `jq`, `rumur`, and SymbiYosys with Yices for the mutant proofs. The
+synthesis, layout, equivalence and simulation tools, their versions and which one runs each step
+are in [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbenches, the reference model, own check benches and bad cases |
+| `tb/`, `tests/` | testbenches, assertion files, the reference model, own check benches and bad cases |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | Murphi models of the ordering and write-back protocol and of the bank pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | OpenROAD-flow-scripts configurations and hooks |
-| `scripts/` | kit set-up, own checks, CI |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list (none open) |
+| `flow/` | OpenROAD-flow-scripts configurations, hooks and the hand-off writers |
+| `scripts/` | kit set-up, own checks, hand-off readers, CI |
+| `signoff/` | sign-off configurations and the specification's limits (no pending list) |
 | `formal/` | formal proofs of the surviving mutants |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
