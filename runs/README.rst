@@ -245,8 +245,8 @@ committed says so.
      - `r20_release_signoff.rst`_
    * - R21
      - both
-     - ``296c277`` (before commit)
-     - hand-off views built and read back on the R19 build folder
+     - ``707ed46``
+     - hand-off views built on R20's build and read back
      - n/a
      - n/a
      - n/a

@@ -164,7 +164,7 @@ constraints, the flow's settings and hooks, the tools' scripts):
   constrained, clocks and exceptions checks, which passed here.
 * ``3183e01``, ``843ae45`` and ``a39b97b`` add the bench assertions and their bad cases, join
   them to the own checks and CI, and make scan shift read the netlists that sign-off judged.
-* ``296c277`` adds the hand-off views (R21), and later commits change documents only.
+* ``296c277`` adds the hand-off views (R21), and the commits after it change documents only.
 
 On the later commits: a CI trial of ``296c277`` ran the bank's bench, coverage and mutant
 checks with the new bench (all pass, 29 of 30 mutants caught), and the sign-off command's mutant

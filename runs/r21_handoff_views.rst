@@ -1,19 +1,20 @@
 R21: hand-off views built and read back
 =======================================
 
-The hand-off views of ``296c277`` were built and read once as an integrator reads them. The run
-used the build folder of R19, whose layouts R20 rebuilt byte for byte, and the files of
-``296c277`` before they were committed (the tree then stood at ``f4c1600``, and the bank's
-functional SS constraints and both scan lists were written again at ``a39b97b``). Every session
-was single-threaded and ran beside R20, from 22:38 to about 00:05 on 2026-12-20::
+The hand-off views were built at ``707ed46`` on R20's build, whose layouts are the ones signed
+off, and read once as an integrator reads them. The flow's stages were marked up to date, and
+their inputs are unchanged since ``c1389ac``. It ran on 2026-12-21 after R20 had ended, beside
+the last minutes of a CI trial::
 
-    V="BUILD_DIR=<R19 build>/flow KIT_DIR=<R19 build>/kit/asap7 NUM_CORES=1 HANDOFF=... HANDOFF_WORK=..."
-    make -o eco-slice abstract-slice $V                  # slice LEF and Liberty, 58 s for three corners
-    make -o final-bank -o abstract-bank -o final-slice -o eco-slice -o abstract-slice handoff $V   # 28 min
-    make handoff-check $V                                # 46 min
-    make handoff-check-bad $V                            # 2 min
+    cd release && git pull   # 707ed46
+    make -j 3 -o final-bank -o abstract-bank -o final-slice -o eco-slice handoff   # 10 min
+    make -j 4 handoff-check                                                        # 7 min
+    make handoff-check-bad                                                         # 2 min
 
-``-o`` kept the flow's stages from running, so the layouts were read as they stood.
+Every view header names ``707ed46``. The same targets had run before, one thread at a time, on
+the R19 build folder with the scripts before they were committed (22:38 to about 00:05 on
+2026-12-20, beside R20), and gave the same views and the same figures as below, except for the
+commit in the headers.
 
 Views
 -----
@@ -40,11 +41,11 @@ Views
      - 1.49, 1.50 and 1.50 MB
      - 5.25, 5.19 and 5.28 MB
    * - standalone SDC, func and shift (each corner)
-     - 2,679 and 2,448
-     - about 8,600 and 7,850
+     - 2,657 and 2,426
+     - about 8,560 and 7,820
    * - scan description
-     - 141,039
-     - 1,354,474
+     - 141,017
+     - 1,354,452
 
 Writing the slice's timing model warned once a corner that exceptions with ``-through`` or
 ``-to`` are left out. The slice's only such exceptions bound the ``clk``/``pclk`` crossings,
@@ -136,8 +137,5 @@ layout, and the scan shift check of R19 read the top's netlist from before the r
 What was not done
 -----------------
 
-* The views were not built again at the committed ``296c277``. The scripts were still being
-  written while the first views were made, so a view here may differ from what the committed
-  scripts write, though the layouts are the same.
 * The timing arcs of the slice's Liberty were not compared with the netlist, only its pins.
 * The read-back used only OpenROAD and KLayout.

@@ -85,12 +85,12 @@ and documents, and change no file that builds the layout. To rebuild it from a c
 | command | what it does | time here |
 |---|---|---|
 | `make signoff` | both levels from RTL to GDS, the sign-off command on the partition and then the top, then the own checks | 390 minutes in R20 (19 of flow, 19 of the partition's sign-off, 314 of the top's, 48 of own checks) |
-| `make handoff` | the views in `build/handoff/` (table in the integration notes, Hand-off views) | about 30 minutes on one thread |
-| `make handoff-check` | the views read back in the timer and KLayout | about 45 minutes on one thread |
+| `make handoff` | the views in `build/handoff/` (table in the integration notes, Hand-off views) | 10 minutes with `-j 3` (R21) |
+| `make handoff-check` | the views read back in the timer and KLayout | 7 minutes with `-j 4` (R21) |
 
-Not run for 1.0: `make handoff` and `make handoff-check` at the release commit itself (R21 built
-and read the views on the same layout, with the scripts before they were committed), and any
-capture-mode or at-speed test, which the specification does not ask for. The release notes are the open items above.
+The hand-off of R21 was built at `707ed46`, and the commits after it change documents only.
+Not run for 1.0: any capture-mode or at-speed test, which the specification does not ask for.
+The release notes are the open items above.
 
 ## Using the repository
 
