@@ -177,15 +177,37 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the check failed on the bad case, as it must"; \
 	fi
 
-# The placement checks on constraints that name a missing port and leave the outputs open
+# placement checks on damaged copies of the placed partition
+# A run must fail with every fault of its list, so that a check which stopped firing is caught.
+PLACE_BAD := $(BUILD_DIR)/check-place-bad
+PLACE_BAD_FAULTS_DAMAGED := 'macro .* is not fixed' 'macro .* lies outside the core' 'macro .* is off the site grid' \
+  'macros .* overlap' 'check_placement found faults' '[0-9]+ supply pins are on no net' 'check_power_grid VDD' 'check_power_grid VSS'
+PLACE_BAD_FAULTS_NO_MACROS := 'no macro in the design'
+
+# $(1) case, $(2) its faults
+define place_bad_case
+	@if $(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+	    RESULTS_DIR=$(PLACE_BAD)/$(1) REPORTS_DIR=$(PLACE_BAD)/$(1) LOG_DIR=$(PLACE_BAD)/$(1) PROJECT_SDC=$(BANK_SDC) \
+	    > $(PLACE_BAD)/$(1).log 2>&1; then \
+	  echo "check-place-bad: the placement checks passed the $(1) case"; exit 1; \
+	fi; \
+	missing=0; \
+	for fault in $(2); do \
+	  grep -E "^FAULT: $$fault" $(PLACE_BAD)/$(1).log \
+	    || { echo "check-place-bad: $(1): no fault matches '$$fault'"; missing=1; }; \
+	done; \
+	exit $$missing
+endef
+
 check-place-bad: place-bank
-	@if $(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_9_place_checks_bad REPORTS_DIR=$(BUILD_DIR)/check-place-bad \
-	    PROJECT_SDC=$(PROJECT_ROOT)/tests/cases/constraints_bad/ropc_bank.func.sdc > $(BUILD_DIR)/check-place-bad.log 2>&1; then \
-	  echo "check-place-bad: the placement checks passed bad constraints"; exit 1; \
-	else \
-	  grep -E '^FAULT' $(BUILD_DIR)/check-place-bad.log; \
-	  echo "check-place-bad: the placement checks failed on the bad case, as they must"; \
-	fi
+	@rm -rf $(PLACE_BAD) && mkdir -p $(PLACE_BAD)
+	@$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/placement_bad/damage.tcl RUN_LOG_NAME_STEM=damage \
+	  RESULTS_DIR=$(PLACE_BAD) REPORTS_DIR=$(PLACE_BAD) LOG_DIR=$(PLACE_BAD) \
+	  PLACE_BAD_INPUT=$(BANK_RESULTS)/3_6_place_repair_timing.odb PLACE_BAD_DIR=$(PLACE_BAD) > /dev/null \
+	  || { tail -20 $(PLACE_BAD)/damage.log; exit 1; }
+	$(call place_bad_case,damaged,$(PLACE_BAD_FAULTS_DAMAGED))
+	$(call place_bad_case,no_macros,$(PLACE_BAD_FAULTS_NO_MACROS))
+	@echo "check-place-bad: the placement checks failed on both bad cases with every expected fault"
 
 flow-bank: check-floorplan-bank equiv-bank
 

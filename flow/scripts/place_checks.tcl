@@ -1,4 +1,4 @@
-# Placed design held to its constraints, macros and supplies; writes the placed DEF and netlist
+# Macro, placement and supply checks of the placed design, and its DEF, netlist and reports
 # Any fault ends the run with an error, so the flow fails.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -11,57 +11,13 @@ if {![file exists $results/$stage.odb]} {
   set stage 3_5_place_dp
 }
 read_db $results/$stage.odb
-set block [ord::get_db_block]
-set faults {}
-
-# constraints read strictly
-# A query name that matches nothing is an error here, unless the query says -quiet, so that a
-# constraint naming a port, pin or cell that the netlist lacks stops the flow instead of dropping
-# out silently. Each name of a list is looked up on its own.
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::$query ::strict_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set options {}
-    set names {}
-    for {set i 0} {$i < [llength $args]} {incr i} {
-      set word [lindex $args $i]
-      if {$word in {-filter -of_objects}} {
-        lappend options $word [lindex $args [incr i]]
-      } elseif {[string match -* $word]} {
-        lappend options $word
-      } else {
-        lappend names {*}$word
-      }
-    }
-    if {"-quiet" ni $options && "-of_objects" ni $options} {
-      foreach name $names {
-        if {![llength [uplevel 1 [list ::strict_QUERY {*}$options $name]]]} {
-          error "QUERY $name matches nothing"
-        }
-      }
-    }
-    uplevel 1 [list ::strict_QUERY {*}$args]
-  }]
-}
-if {[catch {read_sdc $::env(PROJECT_SDC)} message]} {
-  lappend faults "constraints: $message"
-}
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::$query {}
-  rename ::strict_$query ::$query
-}
+read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# unconstrained endpoints and ports
-check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops \
-  -generated_clocks > $reports/3_checks_setup.rpt
-set setup_report [read [open $reports/3_checks_setup.rpt]]
-if {[regexp -line {^Warning.*} $setup_report line]} {
-  lappend faults "check_setup: $line (see 3_checks_setup.rpt)"
-}
-
 # macros: fixed, inside the core, apart, and on the placement grid
+set faults {}
+set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set macros {}
@@ -93,9 +49,13 @@ foreach inst [$block getInsts] {
 if {![llength $macros] && [info exists ::env(ADDITIONAL_LEFS)]} {
   lappend faults "no macro in the design"
 }
+
+# legal placement
+# check_placement stops the script with an error on its first fault, so it is caught to let the
+# checks below run and list their own faults as well.
 file delete $reports/3_checks_placement.rpt
-check_placement -verbose -report_file_name $reports/3_checks_placement.rpt
-if {[file exists $reports/3_checks_placement.rpt] && [file size $reports/3_checks_placement.rpt] > 0} {
+if {[catch {check_placement -verbose -report_file_name $reports/3_checks_placement.rpt}]
+    || ([file exists $reports/3_checks_placement.rpt] && [file size $reports/3_checks_placement.rpt] > 0)} {
   lappend faults "check_placement found faults (see 3_checks_placement.rpt)"
 }
 

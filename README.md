@@ -76,11 +76,18 @@ of one or two cycles during a write-back is not covered (see the specification, 
 The top's timing audit took about 304 minutes in R20, against 239 in R19, for a reason not found; at
 patience 8 its time-out lies beyond that.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is the one that R20 signed off on a clean
-clone of `c1389ac`: the commits after it add bench assertions, the hand-off writers and readers
-and documents, and change no file that builds the layout. To rebuild it from a clean clone:
+| release | commit | what changed and what it gained | signed off by run |
+|---|---|---|---|
+| 1.0 | `0e19cdf` | The first release, with each bank's data array built from four 256x64 SRAMs in place of the withdrawn shape. Both levels pass sign-off within the outline at RTL freeze, every own check passes, and the hand-off views of both levels are read back (R21). | R20, on a clean clone of `c1389ac` |
+
+The layout of `0e19cdf` is that of `c1389ac`, on which R20 ran, because the commits between them
+add bench assertions, the hand-off writers and readers and documents, and change no file that
+builds the layout. A later release adds its own row with the run that signed it off.
+
+To rebuild release 1.0, check out `0e19cdf` in a clean clone and run `make signoff`. The
+hand-off views then come from `make handoff`.
 
 | command | what it does | time here |
 |---|---|---|
@@ -88,9 +95,12 @@ and documents, and change no file that builds the layout. To rebuild it from a c
 | `make handoff` | the views in `build/handoff/` (table in the integration notes, Hand-off views) | 10 minutes with `-j 3` (R21) |
 | `make handoff-check` | the views read back in the timer and KLayout | 7 minutes with `-j 4` (R21) |
 
-The hand-off of R21 was built at `707ed46`, and the commits after it change documents only.
-Not run for 1.0: any capture-mode or at-speed test, which the specification does not ask for.
-The release notes are the open items above.
+R20 did not have the machine to itself. Editing, short bench simulations on two cores and the
+hand-off sessions of R21 ran beside it, and from 03:32 so did CI trials of later commits. Its times are therefore longer than those of a run alone on the machine.
+
+The hand-off of R21 was built at `707ed46`, and the commits from there to `0e19cdf` change
+documents only. Not run for 1.0: any capture-mode or at-speed test, which the specification does
+not ask for. The release notes are the open items above.
 
 ## Using the repository
 
