@@ -116,7 +116,7 @@ BANK_BACKEND := $(BUILD_DIR)/ropc_bank/backend
 BANK_FINAL := $(BANK_BACKEND)/results/asap7/ropc_bank/base
 BANK_BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
   WORK_HOME=$(BANK_BACKEND) $(ORFS_SETTINGS) SYNTH_NETLIST_FILES=$(BANK_SYNTH)/ropc_bank.v
-CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl)
+CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl)
 ROUTE_SCRIPTS := $(TOOLS_DIR)/global_route.tcl
 PICTURE_SCRIPT := $(PROJECT_ROOT)/flow/scripts/picture.tcl
 
@@ -289,7 +289,7 @@ SLICE_BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESI
 SLICE_LEFS := $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/ropc_bank.lef
 
 cts-slice: place-slice
-	$(call staged,cts-slice,$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_SDC) $(SLICE_CONFIG) $(CTS_SCRIPTS) $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare_top.tcl cts_repair_top.tcl),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-slice,$(SLICE_FINAL)/4_cts.odb)
+	$(call staged,cts-slice,$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_SDC) $(SLICE_CONFIG) $(CTS_SCRIPTS) $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare_top.tcl cts_repair_top.tcl port_gates_early.tcl),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-slice,$(SLICE_FINAL)/4_cts.odb)
 
 do-cts-slice:
 	rm -rf $(SLICE_BACKEND)
@@ -299,7 +299,7 @@ do-cts-slice:
 	$(SLICE_BACKEND_ORFS) do-cts
 
 route-slice: cts-slice
-	$(call staged,route-slice,$(SLICE_FINAL)/4_cts.odb $(SLICE_CONFIG) $(ROUTE_SCRIPTS) $(TOOLS_DIR)/global_route_top.tcl,$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-route-slice,$(SLICE_FINAL)/5_route.odb)
+	$(call staged,route-slice,$(SLICE_FINAL)/4_cts.odb $(SLICE_CONFIG) $(ROUTE_SCRIPTS) $(TOOLS_DIR)/global_route_top.tcl $(PROJECT_ROOT)/flow/scripts/grt_repair_prepare.tcl,$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-route-slice,$(SLICE_FINAL)/5_route.odb)
 
 do-route-slice:
 	rm -f $(SLICE_FINAL)/5_* $(SLICE_FINAL)/6_*

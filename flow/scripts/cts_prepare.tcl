@@ -2,6 +2,10 @@
 # layers (51 ohm/um against 19)
 set_wire_rc -clock -layer M5
 
+if {[info exists ::env(SCAN_REORDER_BY_GATE)] && $::env(SCAN_REORDER_BY_GATE)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # SRAM clock pins off the clock net while the tree is built
 # The tree builder gives SRAMs a tree of their own, which clocks them well ahead of the
 # registers, so they join the register tree's leaves once it stands. Partitions stay on the

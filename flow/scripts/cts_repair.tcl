@@ -98,9 +98,13 @@ if {[sta::worst_slack -max] < 0} {
 
 # Hold with the LVT delay cells too, which the platform bars: each stands for two to four
 # buffers on the input ports, whose paths start at the mean clock arrival with no delay.
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing_helper -hold -max_buffer_percent 40
-set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+# Where CTS_HOLD_REPAIR is 0, hold waits for global routing, whose estimates come nearer to
+# sign-off's.
+if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing_helper -hold -max_buffer_percent 40
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+}
 detailed_placement
 estimate_parasitics -placement
 
