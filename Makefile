@@ -6,6 +6,7 @@ include flow/flow.mk
 -include tools/sim.mk
 include scripts/signoff.mk
 include formal/mutants.mk
+include scripts/cells.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
