@@ -254,6 +254,17 @@ committed says so.
      - n/a
      - pins of every view agree; standalone SDC within 0.05 ps of the project SDC
      - `r21_handoff_views.rst`_
+   * - R22
+     - both
+     - layout of ``c1389ac`` (R20's build), tables at ``fc21bb7``
+     - cells by class and hold paths of release 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 5,837 hold cells (3,358 input ports, 1,759 shift paths, 480 SRAM pins), bank 1,510
+     - `r22_hold_cells_baseline.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -276,3 +287,4 @@ committed says so.
 .. _r19_top_decided.rst: r19_top_decided.rst
 .. _r20_release_signoff.rst: r20_release_signoff.rst
 .. _r21_handoff_views.rst: r21_handoff_views.rst
+.. _r22_hold_cells_baseline.rst: r22_hold_cells_baseline.rst
