@@ -1,5 +1,5 @@
 R22: the hold delay cells of release 1.0, counted and traced to their cause
-==========================================================================
+===========================================================================
 
 Release 1.0 carries 5,837 hold delay cells at the top and 1,510 in each partition. This run
 counted every cell of the signed-off layouts by class, summed the power of R20's workload by group,
