@@ -423,6 +423,15 @@ placement of the top found 9,167 core flops, which needed 612 flops a chain on
 ASAP7 ICG cells behind ``ropc_clock_gate``, with their test enable on
 ``scan_en``.
 
+Chains are stitched by location during placement. At the top each chain is then
+reordered before the clock tree is built, so that the flops behind one clock
+gate follow one another. The chain keeps its flops and both ends. A shift from a
+flop behind one gate to a flop behind another sees the skew between the two
+gated branches, and at 1 GHz in func mode such hops took about 1,800 hold delay
+cells in release 1.0 (R22). Reordered, the top's chains cross between gates 603
+times instead of 5,015. The partition's chains cross between gates only 38
+times, so they are not reordered.
+
 Protocol models
 ---------------
 
@@ -751,6 +760,19 @@ at its root delay it to within 10 ps of that aim. In R14 it needs none and
 reaches the pins 25 ps after the aim, at 209 to 225 ps against the budget of
 280 ps, so registers inside a partition are clocked about 25 ps after the top's
 on average.
+
+An input's budget counts from the register nearest the mean arrival, and its
+hold check runs from that register's early arrival to the capturing register's
+late arrival with no credit for the shared part of the two clock paths. At FF a
+capturing register at the mean therefore needs about 34 ps of data delay (the
+5% derates on two clock paths of about 225 ps, 8 ps uncertainty and the hold
+time), where the port buffer gives about 11 ps (R22), and each such input takes
+one or two hold delay cells. Hold is repaired at global routing, with the
+constraints read again so that the reference register is the one nearest the
+mean on the routed tree's estimate, as in sign-off. Feeding the input port
+registers' clock gates from higher up the tree spared about 340 of those cells,
+but it moved the fill registers 24 ps earlier at SS and raised the slice's skew
+from 79 to 111 ps (R23), so the port registers stay at the mean.
 
 Power
 -----

@@ -289,7 +289,7 @@ SLICE_BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESI
 SLICE_LEFS := $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/ropc_bank.lef
 
 cts-slice: place-slice
-	$(call staged,cts-slice,$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_SDC) $(SLICE_CONFIG) $(CTS_SCRIPTS) $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare_top.tcl cts_repair_top.tcl port_gates_early.tcl),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-slice,$(SLICE_FINAL)/4_cts.odb)
+	$(call staged,cts-slice,$(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_SDC) $(SLICE_CONFIG) $(CTS_SCRIPTS) $(addprefix $(PROJECT_ROOT)/flow/scripts/,cts_prepare_top.tcl cts_repair_top.tcl),$(TOOL_VERSIONS) $(ORFS_SETTINGS),do-cts-slice,$(SLICE_FINAL)/4_cts.odb)
 
 do-cts-slice:
 	rm -rf $(SLICE_BACKEND)

@@ -88,11 +88,6 @@ export TRUNK_PAD_STEP = 20
 export TRUNK_PADS_MAX = 12
 export TRUNK_CORNER = slow
 export PARTITION_CLOCK_INSERTION = 196
-# The clock gates of the input port registers are fed from two levels up the tree, which clocks
-# most of those registers 12 to 24 ps before the mean at SS and spares delay cells on the inputs
-# (port_gates_early.tcl, R23).
-export PORT_GATE_CELL = BUFx4_ASAP7_75t_L
-export PORT_GATE_ADVANCE_MAX = 40
 # The scan chains are reordered by clock gate before the tree, and hold is repaired at global
 # routing, not here: this stage's estimates put the input ports' hold misses 5 ps further from
 # sign-off's than those of global routing (R22).

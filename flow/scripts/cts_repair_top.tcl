@@ -8,10 +8,6 @@
 # partition's own insertion delay, so that registers on both sides of a partition pin are
 # clocked together.
 
-if {[info exists ::env(PORT_GATE_CELL)]} {
-  source [file join [file dirname [info script]] port_gates_early.tcl]
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_CELL)]
