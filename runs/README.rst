@@ -235,7 +235,7 @@ committed says so.
    * - R20
      - both
      - ``c1389ac``
-     - ``make signoff`` in one go from a clean clone, alone; SIGNOFF PASS on the bank and the top, every own check passed (390 min)
+     - ``make signoff`` in one go from a clean clone, no other sign-off run beside it; SIGNOFF PASS on the bank and the top, every own check passed (390 min)
      - bank +13.3, top +32.0
      - 0
      - bank +7.0, top +8.7
@@ -265,6 +265,17 @@ committed says so.
      - n/a
      - top 5,837 hold cells (3,358 input ports, 1,759 shift paths, 480 SRAM pins), bank 1,510
      - `r22_hold_cells_baseline.rst`_
+   * - R23
+     - top
+     - ``b5debae`` and ``eeab563`` (dev build)
+     - fixes for the hold delay cells judged at the clock tree stage and global routing; kept one routed, ten of eleven layout checks of sign-off PASS, DRC not ended
+     - +14.4 (sign-off, in part)
+     - 0
+     - +4.7 (sign-off, in part)
+     - 0 overflow
+     - not ended
+     - top 4,109 hold cells (R20 5,837); slice skew 75.1 ps
+     - `r23_hold_cells_fix.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -288,3 +299,4 @@ committed says so.
 .. _r20_release_signoff.rst: r20_release_signoff.rst
 .. _r21_handoff_views.rst: r21_handoff_views.rst
 .. _r22_hold_cells_baseline.rst: r22_hold_cells_baseline.rst
+.. _r23_hold_cells_fix.rst: r23_hold_cells_fix.rst
