@@ -4,16 +4,62 @@ path of the net that they buffer: what drives the tree of buffers and what it fe
 
 import argparse
 import collections
-import os
 import re
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_cell_paths import read_netlist  # noqa: E402
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)", re.S)
+OUTPUT_PORTS = set()
+CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|split|wire)(\d+)$")
 # cells that a buffered net passes through on its way from the driver to the loads
 THROUGH = re.compile(r"^(rebuffer|load_slew|max_length|split|wire)\d+$|^(input|output)\d+$")
+
+
+def macro_outputs(lef_paths):
+    """Output pins of each macro in the LEF files: the partition's abstract and the SRAMs."""
+    outputs = collections.defaultdict(set)
+    for path in lef_paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                if words[1].startswith("OUTPUT"):
+                    outputs[macro].add(re.sub(r"\[\d+\]$", "", pin))
+    return outputs
+
+
+def nets_of(expression):
+    expression = expression.strip().strip("{}")
+    return [name.strip() for name in re.split(r",(?![^\[]*\])", expression) if name.strip()]
+
+
+def read_netlist(path, outputs):
+    text = open(path).read()
+    header_end = text.index(");", text.index("module ")) + 2
+    body = text[header_end:]
+    for name in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", body, re.M):
+        OUTPUT_PORTS.add(name.lstrip("\\"))
+    cells, driver, loads = {}, {}, collections.defaultdict(list)
+    for master, name, connections in INSTANCE.findall(body):
+        if master in ("input", "output", "wire", "inout", "assign"):
+            continue
+        name = name.lstrip("\\").strip()
+        pins = {pin: nets_of(expression) for pin, expression in CONNECTION.findall(connections)}
+        cells[name] = (master, pins)
+        for pin, nets in pins.items():
+            is_output = pin in outputs[master] if master in outputs else pin in CELL_OUTPUTS
+            for net in nets:
+                if is_output:
+                    driver[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+    return cells, driver, loads
 
 
 def root_of(cells, driver, net):
@@ -47,6 +93,8 @@ def sinks_of(cells, loads, net, seen=None):
     """The kinds of load at the end of a buffer tree."""
     seen = seen if seen is not None else set()
     kinds = set()
+    if re.sub(r"\[\d+\]$", "", net.lstrip("\\")) in OUTPUT_PORTS:
+        kinds.add("output port")
     for name, pin in loads.get(net, []):
         if name in seen:
             continue
@@ -74,9 +122,20 @@ def sinks_of(cells, loads, net, seen=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--lef", action="append", default=[], required=True,
+                        help="LEF of the macros (partition abstract, SRAMs), for their pin directions")
     parser.add_argument("--top", type=int, default=12, help="paths to list")
     args = parser.parse_args()
-    cells, driver, loads = read_netlist(args.netlist)
+    outputs = macro_outputs(args.lef)
+    if not outputs:
+        print("repair_buffer_paths: no macro output pin in the LEF files", file=sys.stderr)
+        return 1
+    cells, driver, loads = read_netlist(args.netlist, outputs)
+    unknown = sorted({cells[name][0] for name in cells
+                      if cells[name][0].startswith(("fakeram", "ropc_")) and cells[name][0] not in outputs})
+    if unknown:
+        print(f"repair_buffer_paths: no LEF for {', '.join(unknown)}", file=sys.stderr)
+        return 1
     repair = [name for name in cells if REPAIR.match(name)]
     if not repair:
         print(f"repair_buffer_paths: no repair buffer in {args.netlist}", file=sys.stderr)
