@@ -8,9 +8,13 @@ with that edge toward its L2 slice. Ports and registers are described in the Son
 interface document, and the behaviour in the Songlark-ROPC specification.
 
 Every figure below names the run that made it, and the table of runs (Runs) gives its commit.
-Both levels are signed off: ``make signoff`` in one go ended in SIGNOFF PASS on the partition
-and then on the top (R20). The layout is the same in R14 to R20, so figures of R19 hold for it
-too. The SRAM views are typical-only, so every timing, power and IR figure
+The notes describe release 1.0, whose two levels are signed off: ``make signoff`` in one go ended
+in SIGNOFF PASS on the partition and then on the top (R20). The top on main differs from it in
+its hold delay cells (4,109 in place of 5,837) and in the order of the flops along each of its
+scan chains, whose lengths and ends are unchanged (R23). It is not yet signed off as a whole:
+its release run (R24) passed the partition and every check of the top that ended, and stopped in
+the top's timing audit. These notes take its figures once a release run of 1.1 ends in SIGNOFF
+PASS. Release 1.0's layout is the same in R14 to R20, so figures of R19 hold for it too. The SRAM views are typical-only, so every timing, power and IR figure
 that rests on them is an estimate.
 
 Outline and pins

@@ -182,8 +182,7 @@ slack,electrical,power,ir,routing,placement,drc,lvs,equiv,macros,grid -j 8`` on 
 Ten of the eleven checks ended, each PASS: placement, grid, equiv, electrical, macros, slack,
 power, lvs, ir and routing. The slack check gave, in mode func, setup +14.4 ps at SS, hold +4.7 ps
 at FF (``scan_in[3]`` into ``u_bank0``) and +25.3 ps at SS; in mode shift, setup +763.1 ps at SS and
-+889.4 ps at FF, hold +25.3 ps at SS and +4.7 ps at FF. The IR tool's log gave 0.85% of VDD and
-0.79% on VSS. The drc check had not ended when the machine running it was replaced, and its
++889.4 ps at FF, hold +25.3 ps at SS and +4.7 ps at FF. The drc check had not ended when the machine running it was replaced, and its
 report was lost with it, so this run gives no DRC verdict on the kept layout; the release run
 (R24) runs every check on it.
 

@@ -12,11 +12,23 @@ team that places the slice are in [doc/integration.rst](doc/integration.rst).
 ![The routed slice: four partitions stacked in the middle column, the eviction and tile-state SRAMs in the east strip](doc/img/ropc_slice_routed.png)
 
 The picture is drawn by `flow/scripts/picture.tcl` at `make eco-slice` and scaled to 300 pixels
-wide. The layout has not changed since run R14, and R20 rebuilt it byte for byte.
+wide (ImageMagick, `convert -resize 300x`). It shows the top of R24, built at `eeab563`, which
+is what main builds.
 
 ## Status
 
-Both levels are **signed off**. Run R20 made `make signoff` in one go on a clean clone of
+Release 1.0 (`0e19cdf`, table of releases below) is **signed off** on both levels, and the figures
+in the table of targets are its own (R20). Main is the candidate for release 1.1 and is **not
+signed off**. It cuts the top's hold delay cells from 5,837 to 4,109 (R22, R23): hold is repaired
+at global routing against the reference that sign-off uses, and the scan chains are reordered by
+clock gate. The partition's layout is unchanged. Its release run R24 (`make signoff` on a clean
+clone of `eeab563`) passed the partition again (SIGNOFF PASS) and 23 checks of the top, DRC, LVS,
+slack, IR and power among them, with setup +14.4 ps at SS and hold +4.7 ps at FF. The top's
+timing audit, on which the clocks, sdc, constrained and exceptions checks wait, had not ended
+when the session had to stop, so the top has no verdict and release 1.1 is not made. The
+before-and-after table is in R24.
+
+Release 1.0: Run R20 made `make signoff` in one go on a clean clone of
 `c1389ac`, with no other sign-off run beside it (its record lists what did run beside it). The flow rebuilt both layouts byte for byte from RTL, and the
 sign-off command ended in SIGNOFF PASS on `ropc_bank` (29 checks passed) and then on
 `ropc_slice` (30 passed), with the outline at RTL freeze as a goal on die area at both levels.
@@ -63,9 +75,12 @@ Figures that rest on the SRAMs rest on typical-only views and are estimates.
   slice's own abstract included), standalone constraints by level, mode and corner, and the scan
   description; R21 read every view back.
 
-Open after 1.0. The top's input ports carry about 5,800 hold delay cells (R14), and the skew
-across the slice is 79 ps of the 100 ps allowed (R20 own checks). Both are left for after the
-release, so that the signed-off layout stays as it is. The sign-off command's benches may drive
+Open after 1.0. The top of release 1.0 carries 5,837 hold delay cells (R22). On main the top
+carries 4,109 (R23, R24), against an aim of at most 1,000: an input's hold check at FF needs about
+34 ps where the port buffer gives 11, and clocking the input registers early enough to spare the
+cells raised the slice's skew to 111 ps, over the 100 ps allowed (R23). The top's repair buffers
+and inverters grew from 5,990 to 6,513 and its wire by 4.9%, because the reordered chains take
+longer hops whose wires load the registers' functional outputs (R24). The skew across the slice is 79 ps of the 100 ps allowed (R20 own checks). The sign-off command's benches may drive
 and read only the ports, so its mutant check still leaves three mutants alive: port 3's skid head
 load, bank 1's eviction mode and a data SRAM's enable stuck at 1. `make mutant-proofs` proves them
 equivalent under stated assumptions, and `make bench-assertions` now asserts those assumptions
@@ -74,7 +89,9 @@ eviction-port rules) on internal signals in every run of both benches, and catch
 enable mutant. One hitting way and drained sequencer reads are still not proved, and a core reset
 of one or two cycles during a write-back is not covered (see the specification, Mutant proofs).
 The top's timing audit took about 304 minutes in R20, against 239 in R19, for a reason not found; at
-patience 8 its time-out lies beyond that.
+patience 8 its time-out lies beyond that. In R24 its first walk over the ports took about three
+hours and its second went at the same pace, which puts the whole audit at about six hours and
+`make signoff` at about seven, longer than a working session here.
 
 ## Releases
 
@@ -84,7 +101,9 @@ patience 8 its time-out lies beyond that.
 
 The layout of `0e19cdf` is that of `c1389ac`, on which R20 ran, because the commits between them
 add bench assertions, the hand-off writers and readers and documents, and change no file that
-builds the layout. A later release adds its own row with the run that signed it off.
+builds the layout. A later release adds its own row with the run that signed it off. Main from
+`eeab563` on is the candidate for release 1.1 (R23). Its release run R24 stopped in the top's
+timing audit, so 1.1 has no row yet.
 
 To rebuild release 1.0, check out `0e19cdf` in a clean clone and run `make signoff`. The
 hand-off views then come from `make handoff`.
@@ -96,7 +115,9 @@ hand-off views then come from `make handoff`.
 | `make handoff-check` | the views read back in the timer and KLayout | 7 minutes with `-j 4` (R21) |
 
 R20 did not have the machine to itself. Editing, short bench simulations on two cores and the
-hand-off sessions of R21 ran beside it, and from 03:32 so did CI trials of later commits. Its times are therefore longer than those of a run alone on the machine.
+hand-off sessions of R21 ran beside it, and from 03:32 so did CI trials of later commits. R24 had the machine to itself for its first 3 h 45 min, and
+its flow took 11 minutes and the partition's sign-off 17, but the top's audit went no faster
+than in R20 (about three hours for its first walk over the ports).
 
 The hand-off of R21 was built at `707ed46`, and the commits from there to `0e19cdf` change
 documents only. Not run for 1.0: any capture-mode or at-speed test, which the specification does
