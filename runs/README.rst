@@ -276,6 +276,17 @@ committed says so.
      - not ended
      - top 4,109 hold cells (R20 5,837); slice skew 75.1 ps
      - `r23_hold_cells_fix.rst`_
+   * - R24
+     - both
+     - ``eeab563``
+     - ``make signoff`` on a clean clone, release run of 1.1; bank SIGNOFF PASS, top 23 checks PASS, stopped in the top's timing audit (no verdict)
+     - bank +13.3, top +14.4
+     - 0
+     - bank +7.0, top +4.7
+     - 0 overflow
+     - 0
+     - top 4,109 hold cells, 7,014.2 um2 of standard cells (R20 7,133.7); IR 1.72%; 171.44 mW (summed)
+     - `r24_release_1_1.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -300,3 +311,4 @@ committed says so.
 .. _r21_handoff_views.rst: r21_handoff_views.rst
 .. _r22_hold_cells_baseline.rst: r22_hold_cells_baseline.rst
 .. _r23_hold_cells_fix.rst: r23_hold_cells_fix.rst
+.. _r24_release_1_1.rst: r24_release_1_1.rst
