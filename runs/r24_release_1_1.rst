@@ -45,7 +45,8 @@ second walk over the ports had begun at the pace of its first, which put its end
 beyond the time at which this session had to land. So from 16:05 the own checks ran on this
 build by hand (``make own-checks`` with the steps listed, all but the summed IR, which needs the
 top's report), as did the cell tables of ``scripts/cells.mk`` for the top; from 16:22 the flow of
-``0e19cdf`` ran on 8 threads in another clone (below), and from 16:34 a CI trial on a third. The audit went on beside them until the session stopped.
+``0e19cdf`` ran on 8 threads in another clone (below), from 16:34 a CI trial on a third, and from 16:35
+a trial of another scan order in the second clone (below). The audit went on beside them until the session stopped.
 
 The flow rebuilt the partition byte for byte (DEF MD5 ``6f73583764f7...``, that of R14 to R20).
 The top's DEF after its routed ECO has the MD5 ``5c84516d6290...``, and its netlist holds 4,109
@@ -315,8 +316,41 @@ gate in the order in which location stitched them, so a hop skips the flops of o
 between and is longer. A register's output feeds its functional loads and the next flop's scan
 input on one net, so the longer scan branch loads the functional path and timing repair buffers
 it. The cost is 523 buffers, 423 remapped gates and 4.9% of wire, against the 1,677 shift-path
-hold cells that the reorder saved; the area still fell by 119.5 um2. An order within each gate's
-group by distance would shorten the hops; it was not tried.
+hold cells that the reorder saved; the area still fell by 119.5 um2.
+
+A trial from 16:35, in the clone of ``0e19cdf`` brought up to ``9e1fba0``, ordered each gate's
+flops by distance (from the chain's first flop, always the nearest flop of the same gate next,
+and at the end of a gate's flops the nearest flop of any gate not yet visited) and was judged at
+global routing from the flow's metrics, against R24's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R24 (order of location stitching within each gate)
+     - trial (order by distance)
+   * - hops between gates after the reorder
+     - 603
+     - 596
+   * - wire estimated at the clock tree stage
+     - 641,612 um
+     - 616,595 um
+   * - buffers inserted and removed by setup repair, clock tree stage
+     - 1,262 and 437
+     - 1,022 and 428
+   * - hold delay cells inserted at global routing
+     - 3,702
+     - 3,983
+   * - setup after global routing's repair, worst and total
+     - -8.3 ps, -13.5 ps
+     - -12.1 ps, -27.5 ps
+   * - standard-cell area after global routing
+     - 7,269.8 um2
+     - 7,305.8 um2
+
+The shorter hops took back 25 mm of the 31 mm, but they need more hold cells on the shift paths
+(281 more), setup after global routing was worse, and the area 36 um2 larger, so the trial was
+not kept. The trial's scan_reorder change is not in the repository.
 
 What is open
 ------------
@@ -327,4 +361,4 @@ What is open
 * The aim of at most 1,000 hold delay cells at the top, missed at 4,109 (R23 gives what limits
   it).
 * The 523 more repair buffers and inverters at the top than in 1.0, and 4.9% more wire, from the
-  longer scan hops of the reorder (above).
+  longer scan hops of the reorder (above); an order by distance cost more than it saved.
