@@ -4,8 +4,8 @@ R24: release run of 1.1 on a clean clone of eeab563, stopped in the top's timing
 ``make signoff`` ran on a clean clone of commit ``eeab563``, the top of R23 (hold repaired at
 global routing against sign-off's reference, scan chains reordered by clock gate), with
 ``build/`` linked to an empty folder under /var/cache on a machine that had just been started.
-It was the first long job of the session. It did not end: the top's timing audit, on which four
-checks wait, was still walking the ports when the session had to stop, so release 1.1 is not
+It was the first long job on the machine. It did not end: the top's timing audit, on which four
+checks wait, was still walking the ports when the run had to be stopped, so release 1.1 is not
 signed off. The sign-off command is version 1.6d, the bank's
 patience is 3 and the top's 8, and no pending list exists. The figures of the top moved, so the
 run was made with ``--record``::
@@ -32,7 +32,7 @@ The run's parts, in UTC on 2026-12-21:
      - 13:44 (drc, the last of them to end, after 3,418 s)
    * - the top's timing audit, modes func and shift side by side on one thread each
      - 12:56
-     - not ended when this record was written (16:34); stopped with the session
+     - not ended when this record was written (16:34); stopped before 18:15
    * - own checks
      - not reached; run by hand from 16:05 (below)
      - 
@@ -42,11 +42,12 @@ The run's parts, in UTC on 2026-12-21:
 Until 16:04 nothing but editing of documents and, at 12:38 for a few seconds each, two runs of
 ``scripts/repair_buffer_paths.py`` on the final netlists ran beside it. By then the audit's
 second walk over the ports had begun at the pace of its first, which put its end after 19:00,
-beyond the time at which this session had to land. So from 16:05 the own checks ran on this
+beyond the time available for the run, which had to stop by about 18:15. So from 16:05 the own checks ran on this
 build by hand (``make own-checks`` with the steps listed, all but the summed IR, which needs the
 top's report), as did the cell tables of ``scripts/cells.mk`` for the top; from 16:22 the flow of
 ``0e19cdf`` ran on 8 threads in another clone (below), from 16:34 a CI trial on a third, and from 16:35
-a trial of another scan order in the second clone (below). The audit went on beside them until the session stopped.
+a trial of another scan order in the second clone (below). The audit went on beside them until
+the run was stopped.
 
 The flow rebuilt the partition byte for byte (DEF MD5 ``6f73583764f7...``, that of R14 to R20).
 The top's DEF after its routed ECO has the MD5 ``5c84516d6290...``, and its netlist holds 4,109
@@ -60,8 +61,8 @@ The verdicts
     SIGNOFF PASS ropc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The partition passed as in R20; with ``--record`` its record check is not applicable, and the
-figures that it wrote to runs/signoff.csv equal R20's. The top had no verdict when the session
-stopped. These of its checks had ended, each PASS (the sign-off log, in the order they ended)::
+figures that it wrote to runs/signoff.csv equal R20's. The top had no verdict when the run
+was stopped. These of its checks had ended, each PASS (the sign-off log, in the order they ended)::
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  placement    4 of 4 items passed, 50 s

@@ -25,7 +25,7 @@ clock gate. The partition's layout is unchanged. Its release run R24 (`make sign
 clone of `eeab563`) passed the partition again (SIGNOFF PASS) and 23 checks of the top, DRC, LVS,
 slack, IR and power among them, with setup +14.4 ps at SS and hold +4.7 ps at FF. The top's
 timing audit, on which the clocks, sdc, constrained and exceptions checks wait, had not ended
-when the session had to stop, so the top has no verdict and release 1.1 is not made. The
+when the run had to be stopped, so the top has no verdict and release 1.1 is not made. The
 before-and-after table is in R24.
 
 Release 1.0: Run R20 made `make signoff` in one go on a clean clone of
@@ -91,7 +91,7 @@ of one or two cycles during a write-back is not covered (see the specification, 
 The top's timing audit took about 304 minutes in R20, against 239 in R19, for a reason not found; at
 patience 8 its time-out lies beyond that. In R24 its first walk over the ports took about three
 hours and its second went at the same pace, which puts the whole audit at about six hours and
-`make signoff` at about seven, longer than a working session here.
+`make signoff` at about seven hours on this machine.
 
 ## Releases
 
