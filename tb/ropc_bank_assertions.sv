@@ -32,12 +32,17 @@ module ropc_bank_assertions (
   logic            armed = 1'b0;
   logic [1:0][1:0] read_before;
   logic            pipe_takes;
+  logic            pipe_waits;
   logic            sequencer_takes;
   logic            takes;
 
   // The destination register takes the read data when R holds a micro-op with no forwarding
   // source. The sequencer takes it into the eviction data register or compares it with that.
   assign pipe_takes = r_valid && !r_hold && !r_from_write && !r_from_last && !r_from_blend && step;
+
+  // Below four blend pixels the pipeline steps every second cycle, so R takes its read data at
+  // the next step. Until then no read of that half may replace the data.
+  assign pipe_waits = r_valid && !r_hold && !r_from_write && !r_from_last && !r_from_blend && !step;
   assign sequencer_takes = test_read_q || send_read_q;
   assign takes = pipe_takes || sequencer_takes;
 
@@ -46,7 +51,11 @@ module ropc_bank_assertions (
       // data SRAM enable
       for (int h = 0; h < 2; h++) begin
         for (int w = 0; w < 2; w++) begin
-          if (read_before[h][w]) begin
+          if (read_before[h][w] && pipe_waits) begin
+            sram_read_held: assert (!(sram_ce[h][w] && !sram_we[h][w]) && read_half == 1'(h))
+              else $error("sram_enable: %m: half %0d %s SRAM read again while R waits for its data", h,
+                          w ? "high" : "low");
+          end else if (read_before[h][w]) begin
             sram_read_taken: assert (takes && read_half == 1'(h))
               else $error("sram_enable: %m: half %0d %s SRAM read with no reader taking its data", h,
                           w ? "high" : "low");
@@ -80,7 +89,7 @@ module ropc_bank_assertions (
     // A read in a reset cycle is dropped by the reset, so no reader owes it anything.
     for (int h = 0; h < 2; h++) begin
       for (int w = 0; w < 2; w++) begin
-        read_before[h][w] <= sram_ce[h][w] && !sram_we[h][w] && !rst;
+        read_before[h][w] <= ((sram_ce[h][w] && !sram_we[h][w]) || (read_before[h][w] && pipe_waits)) && !rst;
       end
     end
     armed <= armed || rst;
