@@ -70,8 +70,9 @@ module ropc_slice (
   localparam int HEAD_W = 3 + 2 + 16 + 128 + 14;
 
   // core reset
-  logic core_rst_n;
-  logic rst;
+  logic       core_rst_n;
+  logic [1:0] release_hold_n;
+  logic       rst;
 
   ropc_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -79,7 +80,14 @@ module ropc_slice (
     .rst_n_sync  (core_rst_n)
   );
 
-  assign rst = ~core_rst_n;
+  // The banks see the reset two cycles later (bank_rst_n and the bank's own flop), so the top
+  // enters reset with the synchronizer but leaves it two cycles later, together with the banks.
+  // No top unit then runs against a bank that has not been reset yet.
+  always_ff @(posedge clk) begin
+    release_hold_n <= {release_hold_n[0], core_rst_n};
+  end
+
+  assign rst = ~(core_rst_n & release_hold_n[0] & release_hold_n[1]);
 
   // blend ports
   logic [3:0]              port_valid;
@@ -401,6 +409,7 @@ module ropc_slice (
   logic modes_clear;
   logic modes_busy;
   logic path_idle;
+  logic read_credits_back;
   logic writeback_idle;
 
   ropc_evict_fill u_evict_fill (
@@ -439,6 +448,7 @@ module ropc_slice (
     .modes_clear    (modes_clear),
     .modes_busy     (modes_busy),
     .path_idle      (path_idle),
+    .read_credits_back (read_credits_back),
     .writeback_idle (writeback_idle)
   );
 
@@ -458,6 +468,7 @@ module ropc_slice (
     .table_empty    (table_empty),
     .ports_empty    (~|head_valid),
     .path_idle      (path_idle),
+    .read_credits_back (read_credits_back),
     .writeback_idle (writeback_idle),
     .modes_busy     (modes_busy),
     .bank_busy      (bank_busy),
