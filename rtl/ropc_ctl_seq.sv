@@ -12,6 +12,7 @@ module ropc_ctl_seq (
   input  logic       table_empty,
   input  logic       ports_empty,
   input  logic       path_idle,
+  input  logic       read_credits_back,
   input  logic       writeback_idle,
   input  logic       modes_busy,
   input  logic [3:0] bank_busy,
@@ -108,7 +109,8 @@ module ropc_ctl_seq (
     end else begin
       flush_busy <= flush_q & (state_q != READY);
       clear_busy <= modes_busy | (~flush_q & (state_q != READY));
-      idle       <= (state_q == READY) & ~modes_busy & ports_empty & table_empty & path_idle & writeback_idle;
+      idle       <= (state_q == READY) & ~modes_busy & ports_empty & table_empty & path_idle & read_credits_back
+                  & writeback_idle;
     end
   end
 

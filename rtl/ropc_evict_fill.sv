@@ -40,6 +40,7 @@ module ropc_evict_fill (
   input  logic              modes_clear,
   output logic              modes_busy,
   output logic              path_idle,
+  output logic              read_credits_back,
   output logic              writeback_idle
 );
 
@@ -150,7 +151,8 @@ module ropc_evict_fill (
     .l2d_credit     (l2d_credit),
     .clear_color    (clear_color),
     .surface_base   (surface_base),
-    .path_idle      (path_idle)
+    .path_idle      (path_idle),
+    .read_credits_back (read_credits_back)
   );
 
 endmodule

@@ -33,7 +33,8 @@ module ropc_fill_engine (
   output logic              l2d_credit,
   input  logic [31:0]       clear_color,
   input  logic [31:0]       surface_base,
-  output logic              path_idle
+  output logic              path_idle,
+  output logic              read_credits_back
 );
 
   import ropc_pkg::*;
@@ -108,6 +109,7 @@ module ropc_fill_engine (
   assign read_finished  = issue_read & (plane == last_plane);
   assign clear_start    = (state == FILL_CLEAR) & ~clear_busy & ~beat_full;
   assign served         = read_finished | clear_start;
+  assign read_credits_back = (read_credits == 3'd4);
 
   // fill sequence
   always_ff @(posedge clk) begin
