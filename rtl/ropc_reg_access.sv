@@ -35,6 +35,7 @@ module ropc_reg_access (
   logic   capture;
   logic   capture_clk;
   logic   answer_clk;
+  logic   rdata_clk;
 
   // keeps sampling during core reset, so the first cycle after it sees the real level
   ropc_sync #(
@@ -121,12 +122,23 @@ module ropc_reg_access (
 
   always_ff @(posedge answer_clk) begin
     if (rst) begin
-      ack_rdata <= '0;
-      ack_err   <= 1'b1;
+      ack_err <= 1'b1;
     end else begin
-      ack_rdata <= access_rdata;
-      ack_err   <= access_err;
+      ack_err <= access_err;
     end
+  end
+
+  // The read data has no reset. A core reset drops ack while the pclk side may still see it
+  // up for a few pclk edges, and the data must not change under it then.
+  ropc_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (access),
+    .test_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    ack_rdata <= access_rdata;
   end
 
 endmodule
