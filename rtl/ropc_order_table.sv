@@ -4,6 +4,8 @@
 // bank arbiter grants it), or when its port owns the entry and no other port waits on
 // it, or when the entry was just handed to its port. When a count has drained to zero
 // the entry passes to the oldest waiting port (age matrix, ties round-robin) or is freed.
+// An entry that nobody waits on is freed with its last return, so that a new tile holds
+// an entry for 8 cycles and 32 entries carry four new tiles a cycle.
 module ropc_order_table (
   input  logic             clk,
   input  logic             rst,
@@ -187,6 +189,7 @@ module ropc_order_table (
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic drained;
+      logic last_return;
       logic waited;
       increment[e] = 1'b0;
       decrement[e] = 1'b0;
@@ -209,8 +212,9 @@ module ropc_order_table (
         decrement[e] = decrement[e] | (ret_valid_q[b] & (ret_index_q[b] == 5'(e)));
       end
       drained          = valid_q[e] & (count_q[e] == '0) & ~fresh_q[e];
+      last_return      = valid_q[e] & (count_q[e] == 5'd1) & ~fresh_q[e] & decrement[e];
       handoff[e]       = drained & waited;
-      release_entry[e] = drained & ~waited & ~increment[e];
+      release_entry[e] = (drained | last_return) & ~waited & ~increment[e];
     end
   end
 
