@@ -487,6 +487,17 @@ module ropc_slice_tb;
     end
   end
 
+  // first offer and last acceptance of each port, for the spread streams
+  longint     rate_first [4] = '{-1, -1, -1, -1};
+  longint     rate_last [4] = '{-1, -1, -1, -1};
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (port_valid[p] && rate_first[p] < 0) rate_first[p] = cycle;
+      if (port_valid[p] && port_ready[p]) rate_last[p] = cycle;
+    end
+  end
+
   function automatic bit ports_empty();
     for (int p = 0; p < 4; p++) begin
       if (port_queue[p].size() > 0) return 1'b0;
@@ -1966,6 +1977,107 @@ module ropc_slice_tb;
     check_image("full_table");
   endtask
 
+  // Every port streams over many resident tiles of its own bank with valid held high, first
+  // over 16 tiles and then over 2 to 32. Tile k of a bank is set k % 8 and tag 10 + k / 8,
+  // so 32 tiles fill the bank. BLEND_STATE0 keeps its reset value, so every quad replaces
+  // its pixels.
+  logic [13:0] spread_tiles [4][32];
+
+  // A port that takes one quad a cycle takes a stream in as many cycles as it has quads. We
+  // allow four more for a stall at the start, which still fails 1,000 quads below 0.996 a cycle.
+  localparam int SPREAD_START_CYCLES = 4;
+
+  task automatic spread_stream(int tile_count, int count, output int worst);
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    int taken [4];
+    int span [4];
+
+    reg_read(ADDR_MISSES, misses_before);
+    reg_read(ADDR_HITS, hits_before);
+    for (int p = 0; p < 4; p++) begin
+      taken[p] = port_accepted[p];
+      rate_first[p] = -1;
+      rate_last[p] = -1;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < count; i++) begin
+        port_queue[p].push_back(make_quad(spread_tiles[p][i % tile_count], rand_range(0, 3), 0, 16'hFFFF,
+                                          random_color()));
+      end
+    end
+    wait_ports_empty(20000);
+
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      taken[p] = port_accepted[p] - taken[p];
+      span[p] = (rate_first[p] < 0 || rate_last[p] < 0) ? 1000000 : int'(rate_last[p] - rate_first[p]) + 1;
+      if (taken[p] != count) fail($sformatf("port %0d took %0d of %0d quads over %0d tiles", p, taken[p], count, tile_count));
+      if (span[p] > count + SPREAD_START_CYCLES) begin
+        fail($sformatf("port %0d took %0d quads over %0d resident tiles in %0d cycles, at most %0d allowed", p, count,
+                       tile_count, span[p], count + SPREAD_START_CYCLES));
+      end
+      if (span[p] > worst) worst = span[p];
+    end
+    $display("INFO %0d tiles a port: %0d quads a port taken in %0d, %0d, %0d and %0d cycles", tile_count, count,
+             span[0], span[1], span[2], span[3]);
+
+    wait_idle();
+    reg_read(ADDR_MISSES, misses_after);
+    reg_read(ADDR_HITS, hits_after);
+    if (misses_after != misses_before) begin
+      fail($sformatf("%0d misses in a stream over %0d resident tiles a port", misses_after - misses_before, tile_count));
+    end
+    if (hits_after - hits_before != 32'(4 * count)) begin
+      fail($sformatf("HITS rose by %0d in a stream of %0d quads", hits_after - hits_before, 4 * count));
+    end
+  endtask
+
+  task automatic run_tile_rate();
+    int sweep [6] = '{2, 4, 8, 12, 16, 32};
+    int worst;
+    longint milli;
+    longint lowest;
+
+    power_up();
+    reg_write(ADDR_SURFACE_BASE, 32'h0B00_0000);
+    reg_write(ADDR_CLEAR_COLOR, 32'h3050_7090);
+    start_epoch();
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 32; k++) spread_tiles[b][k] = make_tile(10 + k / 8, k % 8, b);
+    end
+
+    // tags 10 and 11 of every set resident and REDUCED
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 16; k++) port_queue[p].push_back(make_quad(spread_tiles[p][k], rand_range(0, 3), 0, 16'hFFFF, random_color()));
+    end
+    wait_idle();
+
+    spread_stream(16, 1000, worst);
+    milli = 4000000 / worst;
+    $display("FIGURE tile_rate_quads_per_cycle %0d.%03d", milli / 1000, milli % 1000);
+
+    // tags 12 and 13 as well, so that every line holds a tile of the sweep
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 16; k < 32; k++) port_queue[p].push_back(make_quad(spread_tiles[p][k], rand_range(0, 3), 0, 16'hFFFF, random_color()));
+    end
+    wait_idle();
+
+    lowest = 4000;
+    foreach (sweep[i]) begin
+      spread_stream(sweep[i], 400, worst);
+      milli = 1600000 / worst;
+      if (milli < lowest) lowest = milli;
+    end
+    $display("FIGURE tile_rate_sweep_quads_per_cycle %0d.%03d", lowest / 1000, lowest % 1000);
+
+    flush_wait();
+    check_image("tile_rate");
+  endtask
+
   // An ID read under a core reset of the given number of edges: a read that ends without
   // PSLVERR returns ID, and one started after the release that ends within the core's
   // first 64 cycles carries PSLVERR.
@@ -2164,7 +2276,13 @@ module ropc_slice_tb;
       "lines":            run_lines();
       "reset_corners":    run_reset_corners();
       "short_reset":      run_short_reset();
-      "full_table":       run_full_table();
+      // The sign-off bench takes at most twelve runs, so the full_table run also measures
+      // the spread rate.
+      "full_table": begin
+        run_full_table();
+        run_tile_rate();
+      end
+      "tile_rate":        run_tile_rate();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 
