@@ -129,8 +129,9 @@ scan-shift-bad:
 
 # Testbench runs with assertions on the RTL's internal signals: the data SRAM enable rule, one
 # hitting way and drained sequencer reads in every bank (tb/ropc_bank_assertions.sv), and the rules
-# of each bank's eviction port at the eviction path (tb/ropc_slice_assertions.sv). The sign-off
-# command's benches may not reach inside the design, so these files are bound in here, on RTL only.
+# of each bank's eviction port at the eviction path and the APB answer held while the pclk side can
+# see the acknowledge (tb/ropc_slice_assertions.sv). The sign-off command's benches may not reach
+# inside the design, so these files are bound in here, on RTL only.
 ASSERT_WORK ?= $(SIM_CHECKS)/bench-assertions
 assert_design = $(if $(filter bank,$(1)),designs/ropc_bank.json,design.json)
 
@@ -207,4 +208,8 @@ bench-assertions-bad:
 	  sent+before+any+quad-0+word+since+reset)
 	$(call assert_bad,evict_quad_skew,ropc_bank_sequencer.sv,slice,+test=workload,\
 	  evict_quad_0_first:)
+	$(call assert_bad,answer_reset,ropc_reg_access.sv,slice,+test=reset_corners,\
+	  answer_data_held:)
+	$(call assert_bad,answer_error_cleared,ropc_reg_access.sv,slice,+test=reset_corners,\
+	  answer_error_held:)
 	@echo "bench-assertions-bad: every bad copy failed on its own assertion, as it must"
