@@ -203,6 +203,8 @@ partner must reset its channel state (credit counts, read ids, returns in flight
 release the slice writes CLEAR into all 16K tile modes, which takes 256 cycles. An APB reset alone
 keeps the core registers.
 
+The columns for a low reset hold from the fourth edge of its clock after the reset falls.
+
 .. list-table::
    :header-rows: 1
 

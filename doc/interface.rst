@@ -311,12 +311,12 @@ handshake. An unmapped or misaligned address completes with PSLVERR = 1, reads
      - CONTROL
      - WO
      - 0
-     - bit 0 FLUSH, bit 1 CLEAR. Writing 1 starts the command, ignored while a command runs. Reads 0.
+     - bit 0 FLUSH, bit 1 CLEAR. Writing 1 starts the command, ignored while a command or the mode clear after reset runs. Reads 0.
    * - 0x008
      - STATUS
      - RO
      - see content
-     - bit 0 FLUSH_BUSY, bit 1 CLEAR_BUSY (also high during the mode clear after reset), bit 2 IDLE
+     - bit 0 FLUSH_BUSY, bit 1 CLEAR_BUSY (also high during the mode clear after reset), bit 2 IDLE, bits 31:3 read 0
    * - 0x00C
      - CLEAR_COLOR
      - RW
@@ -365,7 +365,7 @@ FLUSH_BUSY falls only when every bank is idle, the eviction buffer is empty and
 every write credit is back, so the whole surface is visible in L2 when software
 reads it low. A CLEAR tile is filled with the CLEAR_COLOR value of the last
 Clear that ran (0 after a core reset), so writing CLEAR_COLOR recolors nothing
-until the next Clear. Clear takes the value present when it starts. IDLE is 1 when no request is in the slice, no fill
+until the next Clear. Clear takes the value present when it starts. IDLE is 1 when no command or mode clear runs, no request is in the slice, no fill
 or write-back is in progress, the eviction buffer is empty and every credit is
 back. A write with both CONTROL bits set starts Flush only.
 
@@ -598,8 +598,8 @@ Where requests meet
        independently, and read data beats are routed by ``l2d_id``.
    * - Flush or Clear against traffic
      - The command takes effect at the cycle in which the core sees the
-       CONTROL write. Requests granted before it complete first, and requests
-       still in the skid buffers are granted after the command ends. A request
+       CONTROL write. Every quad taken before ready falls, including those still
+       in the skid buffers, takes effect before the command. A request
        that has retired before the APB write starts is always before the
        command, and one sent after STATUS shows the command done is always
        after it. Between those the order is free. After Clear every tile reads
@@ -639,5 +639,9 @@ Where requests meet
    * - a blend-state or CONST_COLOR write during traffic
      - It applies to every request whose ordering check comes after the core
        performs the write. For requests near the write the order is free.
+   * - a SURFACE_BASE write during traffic
+     - Each plane and read request uses the SURFACE_BASE present when it is
+       sent, planes already waiting in the eviction buffer included, so
+       SURFACE_BASE is changed only while IDLE is 1.
    * - two writes of one plane with the same address
      - Sent in eviction order, and L2 returns their credits in that order.

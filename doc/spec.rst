@@ -81,7 +81,8 @@ source. A channel with its write mask bit 0 keeps ``d``, and an uncovered sample
 keeps ``d``.
 
 A request updates, for every covered sample, sample ``s`` of pixel ``p`` to
-``blend(color of pixel p, old sample)``. Requests to one tile take effect in the
+``blend(color of pixel p, old sample)``. A request with any coverage bit set marks
+its line dirty, even with write mask 0. Requests to one tile take effect in the
 order in which the slice serializes them, which is port order for the requests
 of one port.
 
@@ -111,11 +112,13 @@ rows lie in opposite halves. For example, quad 1 of line 3 at location 0 is in
 half 1, row ``{3, 0, 0, 0}``, and at location 1 in half 0, row ``{3, 0, 0, 1}``.
 
 A data SRAM is enabled only in a cycle that writes it or reads it, because an
-enabled macro draws its read power. A read is made only for data that the bank
-takes in the next cycle: the destination register of R (when R has no forwarding
-source), the eviction data register, or the reduce test, which compares the read
-word with that register. The two macros of a deep half share their enable, write
-enable and address.
+enabled macro draws its read power. At ``BLEND_PIXELS = 4`` a read is made only
+for data that the bank takes in the next cycle: the destination register of R
+(when R has no forwarding source), the eviction data register, or the reduce
+test, which compares the read word with that register. At 2 and 3 the
+destination register of R instead takes its read at the pipeline's next step,
+two cycles later, and no other read of that half comes between. The two macros
+of a deep half share their enable, write enable and address.
 
 Hit pipeline
 ~~~~~~~~~~~~
@@ -211,15 +214,18 @@ With all four ports on four different banks, the slice takes four quads a cycle.
 ``BLEND_PIXELS`` is 4, and only 4 meets the targets. The values 2 and 3 stay
 legal. At either of them the four pixels of a micro-op take two passes through
 B, and the whole pipeline holds during the second pass, so it steps every second
-cycle. A reduced hit then makes its last write at edge e0+7 and an expanded or
-partial quad at e0+14, over the 7-cycle bound, and the rates fall to 0.5 and
+cycle, on a free-running phase. A reduced hit then makes its last write at edge
+e0+7 or e0+8 and an expanded or partial quad at e0+13 or e0+14, by the phase of
+the step at acceptance, over the 7-cycle bound, and the rates fall to 0.5 and
 0.125 quads a cycle. These figures were measured at 2 (R3 in runs/).
 
 Miss, eviction and fill
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss blocks the bank. Ready falls, the pipeline drains, and the victim is an
-invalid way or else the pseudo-LRU way. A dirty victim is written back first.
+A miss blocks the bank. Ready falls and the pipeline drains. The victim is the
+lowest-numbered invalid way, or else the way that the set's tree pseudo-LRU
+names. Every operation that issues from T, the replay after a fill included,
+points the tree away from its way. A dirty victim is written back first.
 For every expanded quad the bank reads plane 0 into a 128-bit hold register and
 compares planes 1 to 3 with it. The write-back is REDUCED when every expanded
 quad compares equal or no quad is expanded, else EXPANDED. The bank then sends
@@ -329,20 +335,20 @@ waits until the four slots of X have drained, then reads four planes.
 Flush and clear
 ~~~~~~~~~~~~~~~
 
-A write of 1 to CONTROL.FLUSH or CONTROL.CLEAR starts the command, unless one is
-running. The top drops ``ready`` on every port and goes on granting until the
-skid buffers are empty, every count is zero and the eviction and fill path is
-idle (at least 3 cycles, because a port can still take a quad in the first
-cycle). Every quad taken before ready fell, including one that waits for its
-fill, so takes effect before the command. The top then pulses ``ctl_flush`` or
-``ctl_clear`` to all banks and waits until ``ctl_busy`` is low (it ignores
-``ctl_busy`` for the first 3 cycles). Flush then waits until the eviction buffer
-is empty and every write credit is back, and FLUSH_BUSY stays high until then,
-so software that sees it low finds the whole surface in L2. Clear then writes
-CLEAR into all 16K modes (256 cycles). Clear supersedes the write-backs still
-pending in the buffer for the mode lookup. They still go out to L2, and a later
-fill of such a tile waits for them and then reads CLEAR from the store. Ready
-stays low while either command runs.
+A write of 1 to CONTROL.FLUSH or CONTROL.CLEAR starts the command, unless a
+command or the mode clear after reset runs. The top drops ``ready`` on every
+port and goes on granting until the skid buffers are empty, every count is zero
+and the eviction and fill path is idle (at least 3 cycles, because a port can
+still take a quad in the first cycle). Every quad taken before ready fell,
+including one that waits for its fill, so takes effect before the command. The
+top then pulses ``ctl_flush`` or ``ctl_clear`` to all banks and waits until
+``ctl_busy`` is low (it ignores ``ctl_busy`` for the first 3 cycles). Flush then
+waits until the eviction buffer is empty and every write credit is back, and
+FLUSH_BUSY stays high until then, so software that sees it low finds the whole
+surface in L2. Clear then writes CLEAR into all 16K modes (256 cycles). Clear
+supersedes the write-backs still pending in the buffer for the mode lookup. They
+still go out to L2, and a later fill of such a tile waits for them and then
+reads CLEAR from the store. Ready stays low while either command runs.
 
 A CLEAR tile means that its samples hold the color of the Clear that was run,
 so fills use a fill color rather than the CLEAR_COLOR register. The register is
@@ -637,11 +643,13 @@ reads as the ports show.
 The other rules need internal signals. ``make bench-assertions`` runs every run of
 both benches in the simulator on the RTL, with ``tb/ropc_bank_assertions.sv`` bound
 into every bank and ``tb/ropc_slice_assertions.sv`` into the eviction path. In every
-bank they assert the data SRAM enable rule of Data array mapping in both directions
-(a read of a macro is taken in the next cycle by one of the three readers, and read
-data are taken only after a read of both macros of their half), that no two valid
-ways of a set hold one tag and at most one way hits, and that the sequencer reads
-the array only while W is empty. At the eviction path they assert both
+bank they assert the data SRAM enable rule of Data array mapping in both directions:
+a read of a macro is taken in the next cycle by one of the three readers (at
+``BLEND_PIXELS`` 2 and 3 by the destination register of R at the pipeline's next
+step, two cycles later, with no other read of that half between), and read data are
+taken only after a read of both macros of their half. They also assert that no two
+valid ways of a set hold one tag and at most one way hits, and that the sequencer
+reads the array only while W is empty. At the eviction path they assert both
 eviction-port rules for each bank, with the path's reset, as the assembly proof
 assumes them. ``make bench-assertions-bad`` runs the benches on bad copies of one
 RTL file each (tests/cases), and every run fails on its own assertion.
@@ -848,8 +856,8 @@ change after the freeze brought the top to 32,363 cells with 9,386 registers (R1
 
 The partition placed at 54.6% utilization in a core of 110.5 x 90.7 um (die 114.8 x 95.0 um), and
 the top at 216 x 432 um, since four partitions of 95.0 um and three channels of 6.5 um take about
-425 um (R1, R2). At ``BLEND_PIXELS = 2`` the bank's latencies are 7 and 14 cycles and its rates 0.5
-and 0.125 quads a cycle (R3).
+425 um (R1, R2). At ``BLEND_PIXELS = 2`` the bank's latencies are 7 or 8 and 13 or 14 cycles and
+its rates 0.5 and 0.125 quads a cycle (R3).
 
 RTL freeze
 ----------
