@@ -210,6 +210,9 @@ definition is in the Songlark-ROPC interface document (Hit latency).
      - the read meets a plane write of the same half
 
 With all four ports on four different banks, the slice takes four quads a cycle.
+This holds however many resident tiles a port spreads its quads over. The slice
+bench measures it with four tiles a port (run ``workload``) and with 2 to 32 tiles
+a port (run ``full_table``).
 
 ``BLEND_PIXELS`` is 4, and only 4 meets the targets. The values 2 and 3 stay
 legal. At either of them the four pixels of a micro-op take two passes through
@@ -642,7 +645,7 @@ reads as the ports show.
 
 The other rules need internal signals. ``make bench-assertions`` runs every run of
 both benches in the simulator on the RTL, with ``tb/ropc_bank_assertions.sv`` bound
-into every bank and ``tb/ropc_slice_assertions.sv`` into the eviction path. In every
+into every bank and ``tb/ropc_slice_assertions.sv`` into the top. In every
 bank they assert the data SRAM enable rule of Data array mapping in both directions:
 a read of a macro is taken in the next cycle by one of the three readers (at
 ``BLEND_PIXELS`` 2 and 3 by the destination register of R at the pipeline's next
@@ -651,7 +654,12 @@ taken only after a read of both macros of their half. They also assert that no t
 valid ways of a set hold one tag and at most one way hits, and that the sequencer
 reads the array only while W is empty. At the eviction path they assert both
 eviction-port rules for each bank, with the path's reset, as the assembly proof
-assumes them. ``make bench-assertions-bad`` runs the benches on bad copies of one
+assumes them. At the top they assert that the APB read data never change at a clk
+edge where ``ack`` or either stage of the bridge's acknowledge synchronizer is up,
+and that the error bit changes at such an edge only by rising with a core reset.
+The clk to pclk crossing of the answer rests on this, and the ports cannot show a
+fault of it, because in RTL simulation all 33 answer bits change at the same
+instant. ``make bench-assertions-bad`` runs the benches on bad copies of one
 RTL file each (tests/cases), and every run fails on its own assertion.
 
 .. list-table:: Bad cases of the bench assertions
@@ -686,6 +694,14 @@ RTL file each (tests/cases), and every run fails on its own assertion.
      - each eviction word carries the quad of the word after it
      - bank, slice
      - a word with quad 1 comes before any quad-0 word
+   * - ``answer_reset``
+     - a core reset clears the APB read data
+     - slice
+     - the read data change while the pclk side can see the acknowledge
+   * - ``answer_error_cleared``
+     - the APB error bit is cleared as the acknowledge falls
+     - slice
+     - the error bit falls while the pclk side can see the acknowledge
 
 What stays open:
 

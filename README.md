@@ -138,7 +138,7 @@ targets:
 | `make handoff` | GDS, netlists, SPEF, LEF and Liberty of both levels, standalone SDC and the scan description in `build/handoff/` |
 | `make handoff-check`, `make handoff-check-bad` | the hand-off read back as an integrator reads it, and both readers on altered views |
 | `make own-checks`, `make own-checks-bad` | the project's own checks after sign-off, and each of them on its bad case |
-| `make bench-assertions`, `make bench-assertions-bad` | both benches on the RTL with assertions on internal signals, and six bad RTL copies |
+| `make bench-assertions`, `make bench-assertions-bad` | both benches on the RTL with assertions on internal signals, and eight bad RTL copies |
 | `make mutant-proofs` | formal proofs that the surviving mutants change no output (outside CI) |
 | `make equiv-bank` | the placed partition netlist proved equal to the RTL |
 | `make early-bank`, `make early-slice` | the sign-off command's early checks on each level |
