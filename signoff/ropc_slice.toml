@@ -69,8 +69,13 @@ reason = "held stable while the request level is up; sampled only after the sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_access.ack_rdata", "u_reg_access.ack_err"]
-reason = "held stable while the acknowledge level is up; sampled only after the synchronized acknowledge"
+from = ["u_reg_access.ack_rdata"]
+reason = "loaded only by a run, which starts after the pclk side has seen the acknowledge fall, and not reset, so it is stable whenever the pclk side can see the acknowledge up; sampled only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_access.ack_err"]
+reason = "held stable while the acknowledge level is up, except that a core reset sets it; a single bit, so the read then ends with PSLVERR or OKAY with its data, both allowed; sampled only after the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
