@@ -404,7 +404,16 @@ three pclk periods late and may already have failed that access (DR-5). A pulse
 shorter than a pclk period may never reach the pclk side at all. A request that
 the core had not run before such a pulse then ends with PSLVERR from the core
 side and is never run, and one that it had run ended OKAY before the reset. The
+read data of an answer have no reset and only a run loads them, so they never
+change while the pclk side can still see the acknowledge. A core reset sets the
+error bit, so a read that meets one ends with PSLVERR or OKAY with its data. The
 core registers return to their reset values.
+
+Each bank takes the core reset through a flop at the top and one of its own, so it
+enters reset two cycles after the top's logic. The top's logic leaves reset two
+cycles after its synchronizer, in the same cycle as the banks, so after a core
+reset of any length no unit runs against a unit that feeds it and has not been
+reset yet.
 
 An APB reset alone abandons the transfer in flight and keeps the core
 registers. If the access had already reached the core, it runs exactly once.
