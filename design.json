@@ -57,7 +57,9 @@
       "+test=lines",
       "+test=reset_corners",
       "+test=short_reset",
-      "+test=full_table"
+      "+test=full_table",
+      "+test=pulse_reset",
+      "+test=idle_credit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2128,6 +2128,250 @@ module ropc_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core resets of one and two edges
+
+  // Called at an edge: rst_n falls 0.3 ns later and rises 0.3 ns after the edges-th edge
+  // that follows, so exactly those edges sample it low
+  task automatic reset_pulse(int edges);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    ports_discard();
+    repeat (edges) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+
+    // L2 takes requests made with the old SURFACE_BASE until the synchronized reset acts
+    wait_cycles(3);
+    #(0.3 * period_ns);
+    model_registers_reset();
+  endtask
+
+  // A ten-edge reset brings back a slice that a short one left stuck, so the later trials still run
+  task automatic recover_reset();
+    @(posedge clk);
+    reset_pulse(10);
+    start_epoch();
+    wait_cycles(4);
+    wait_ready(4'hF, 800);
+    poll_status(32'h3, 32'h0, 50, "mode clear after the recovery reset");
+  endtask
+
+  // Nothing is valid after a core reset, so this Flush writes nothing back. Its drain and its
+  // wait for the banks' busy flags take 3 cycles each and every bank looks once at each of its
+  // 32 lines, so the Flush must have ended 100 cycles after the CONTROL write.
+  task automatic flush_after_pulse(string when);
+    logic [31:0] status;
+
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_cycles(100);
+    reg_read(ADDR_STATUS, status);
+    if (status[2:0] != 3'b100) begin
+      fail($sformatf("%s: STATUS %h 100 cycles after a Flush of the empty slice", when, status));
+      recover_reset();
+    end
+  endtask
+
+  // Checked traffic on the cleared cache. Five tags of each port share every set 0 and 1, so
+  // lines are evicted and filled again from L2.
+  task automatic traffic_after_pulse(string when);
+    logic [31:0] quads;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] evictions;
+    longint quads_before;
+    int writebacks_before;
+
+    reg_write(ADDR_SURFACE_BASE, 32'h0900_0000);
+    set_blend(0, blend_add());
+    set_blend(1, blend_alpha());
+    start_epoch();
+    quads_before = quads_total;
+    writebacks_before = u_l2.wb_count;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 48; i++) begin
+        port_queue[p].push_back(make_quad(make_tile(200 + 5 * p + rand_range(0, 4), rand_range(0, 1), rand_range(0, 3)),
+                                          rand_range(0, 3), rand_range(0, 1), random_coverage(50), random_color()));
+      end
+    end
+    wait_idle();
+
+    reg_read(ADDR_QUADS, quads);
+    reg_read(ADDR_HITS, hits);
+    reg_read(ADDR_MISSES, misses);
+    if (quads != 32'(quads_total - quads_before)) begin
+      fail($sformatf("%s: QUADS %0d, %0d quads taken since the reset", when, quads, quads_total - quads_before));
+    end
+    if (hits + misses != quads) fail($sformatf("%s: HITS %0d + MISSES %0d differ from QUADS %0d", when, hits, misses, quads));
+    flush_wait();
+    check_image(when);
+    reg_read(ADDR_EVICTIONS, evictions);
+    if (evictions != 32'(u_l2.wb_count - writebacks_before)) begin
+      fail($sformatf("%s: EVICTIONS %0d, L2 saw %0d write-backs since the reset", when, evictions,
+                     u_l2.wb_count - writebacks_before));
+    end
+  endtask
+
+  // After the mode clear nothing taken before the reset may be counted and every register
+  // holds its reset value. A Flush and checked traffic follow.
+  task automatic check_after_pulse(string when);
+    start_epoch();
+    wait_cycles(4);
+    wait_ready(4'hF, 800);
+    wait_cycles(104);
+    reg_expect(ADDR_QUADS, 32'd0, {when, ": QUADS"});
+    reg_expect(ADDR_HITS, 32'd0, {when, ": HITS"});
+    reg_expect(ADDR_MISSES, 32'd0, {when, ": MISSES"});
+    reg_expect(ADDR_EVICTIONS, 32'd0, {when, ": EVICTIONS"});
+    expect_quiet_status(2, 32'h7, {when, ": STATUS"});
+    check_registers(when);
+    flush_after_pulse(when);
+    traffic_after_pulse(when);
+  endtask
+
+  // Five reduced hits on tile 0x0128 (bank 0, set 2, tag 9) taken at edges 667 to 671, and
+  // rst_n sampled low by edge 672 alone. The edge numbers hold when the first quad's fill
+  // and the IDLE poll end before edge 665, as they do from power-up.
+  task automatic pulse_after_hits();
+    logic [13:0] tile;
+    int first_edge;
+    int taken;
+
+    tile = 14'h0128;
+    port_queue[0].push_back(make_quad(tile, 0, 0, 16'hFFFF, random_color()));
+    wait_idle();
+    #(0.3 * period_ns);
+    while (cycle < 665) begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+    end
+    first_edge = int'(cycle) + 2;
+    if (first_edge != 667) $display("INFO the first quad's fill ended late, so the hits start at edge %0d", first_edge);
+    for (int i = 0; i < 5; i++) port_queue[0].push_back(make_quad(tile, i % 4, 0, 16'hFFFF, random_color()));
+    while (cycle < first_edge + 3) begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+    end
+    @(posedge clk);
+    reset_pulse(1);
+
+    // records hold the cycle count before the edge that took the quad
+    taken = 0;
+    foreach (records[i]) begin
+      if (records[i].port == 0 && records[i].request.tile == tile && records[i].cycle + 1 == first_edge + taken) taken++;
+    end
+    $display("INFO %0d quads taken at edges %0d to %0d, rst_n low at edge %0d alone", taken, first_edge,
+             first_edge + taken - 1, first_edge + 5);
+    if (taken != 5) fail($sformatf("only %0d of the five quads were taken at consecutive edges before the reset", taken));
+    check_after_pulse("reset at the edge after five hits");
+  endtask
+
+  // Ports 0 and 1 stream reduced hits into banks 0 and 1. Ports 2 and 3 turn five expanded
+  // tiles over in one set of banks 2 and 3, so each of their quads evicts a line and fills one
+  // from L2. The reset comes offset edges after L2 has seen part of an expanded write-back
+  // while a fill waits for its data.
+  task automatic pulse_in_traffic(int edges, int offset);
+    logic [13:0] tiles [4][5];
+    int waited;
+    int hits_before;
+    string when;
+
+    when = $sformatf("%0d-edge reset at offset %0d", edges, offset);
+    reg_write(ADDR_SURFACE_BASE, 32'h0900_0000);
+    set_blend(0, blend_add());
+    set_blend(1, blend_alpha());
+    start_epoch();
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 5; t++) tiles[b][t] = make_tile(240 + 8 * b + t, 3, b);
+    end
+
+    // resident lines, and one expanded write-back in banks 2 and 3
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int q = 0; q < 4; q++) port_queue[b].push_back(make_quad(tiles[b][t], q, 0, 16'hFFFF, random_color()));
+      end
+    end
+    for (int b = 2; b < 4; b++) begin
+      for (int t = 0; t < 5; t++) port_queue[b].push_back(make_quad(tiles[b][t], t % 4, 1, partial_coverage(), random_color()));
+    end
+    wait_idle();
+
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 600; i++) port_queue[b].push_back(make_quad(tiles[b][i % 4], rand_range(0, 3), 0, 16'hFFFF, random_color()));
+    end
+    for (int b = 2; b < 4; b++) begin
+      for (int i = 0; i < 40; i++) port_queue[b].push_back(make_quad(tiles[b][i % 5], i % 4, 1, partial_coverage(), random_color()));
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      waited++;
+    end while (!(l2w_valid && l2w_mode == REF_EXPANDED && l2w_addr[7:6] == 2'd1 && u_l2.reads_pending() > 0) && waited < 3000);
+    if (waited >= 3000) fail($sformatf("%s: no fill waited for data during an expanded write-back", when));
+    repeat (offset + 1) @(posedge clk);
+    hits_before = 0;
+    foreach (records[i]) begin
+      if (records[i].port < 2 && records[i].cycle + 8 >= cycle) hits_before++;
+    end
+    $display("INFO %s: %0d quads taken by ports 0 and 1 in the last 8 edges, %0d reads and %0d writes outstanding",
+             when, hits_before, u_l2.reads_pending(), u_l2.writes_pending());
+    if (hits_before == 0) fail($sformatf("%s: the hit streams had stopped before the reset", when));
+    reset_pulse(edges);
+    check_after_pulse(when);
+  endtask
+
+  task automatic run_pulse_reset();
+    power_up();
+    pulse_after_hits();
+    for (int edges = 1; edges <= 2; edges++) begin
+      for (int offset = 0; offset < 8; offset++) pulse_in_traffic(edges, offset);
+    end
+  endtask
+
+  // A fill's read request whose credit L2 keeps after returning the data holds STATUS.IDLE low
+  // until the credit comes back
+  task automatic run_idle_credit();
+    logic [13:0] tile;
+    logic [31:0] address;
+    logic [31:0] status;
+    int reads_before;
+
+    power_up();
+    reg_write(ADDR_SURFACE_BASE, 32'h0B00_0000);
+    set_blend(0, blend_add());
+    start_epoch();
+    tile = make_tile(44, 5, 0);
+    address = tile_address(tile);
+    port_queue[0].push_back(make_quad(tile, 0, 0, 16'hFFFF, small_color(5)));
+    wait_idle();
+    flush_wait();
+    if (u_l2.mode_of(address) != REF_REDUCED) fail($sformatf("tile %h not written back as REDUCED", tile));
+
+    // the miss sends one read, whose data come at once while its credit stays in L2
+    u_l2.read_delay_min = 0;
+    u_l2.read_delay_max = 0;
+    u_l2.read_credit_budget = 0;
+    reads_before = u_l2.reads_of(address);
+    port_queue[0].push_back(make_quad(tile, 1, 0, 16'hFFFF, small_color(5)));
+    wait_ports_empty(2000);
+    wait_cycles(300);
+    if (u_l2.reads_of(address) != reads_before + 1 || u_l2.reads_pending() != 0 || u_l2.read_credits_out() != 1) begin
+      fail($sformatf("the miss made %0d reads, %0d wait for data and %0d credits are held, expected 1, 0 and 1",
+                     u_l2.reads_of(address) - reads_before, u_l2.reads_pending(), u_l2.read_credits_out()));
+    end
+    reg_read(ADDR_STATUS, status);
+    $display("INFO STATUS %h with one read-request credit held by L2", status);
+    if (status[2:0] != 3'b000) fail($sformatf("STATUS %h with a read-request credit held by L2, expected IDLE 0", status));
+
+    u_l2.read_credit_budget = -1;
+    poll_status(32'h7, 32'h4, 4, "IDLE once the read-request credit is back");
+    u_l2.read_delay_min = 8;
+    u_l2.read_delay_max = 24;
+    flush_wait();
+    check_image("idle_credit");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clocks, watchdog and run selection
 
   initial begin
@@ -2165,6 +2409,8 @@ module ropc_slice_tb;
       "reset_corners":    run_reset_corners();
       "short_reset":      run_short_reset();
       "full_table":       run_full_table();
+      "pulse_reset":      run_pulse_reset();
+      "idle_credit":      run_idle_credit();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -40,6 +40,7 @@ module ropc_slice_tb_l2
   int write_delay_min = 4;
   int write_delay_max = 20;
   int write_budget = -1;
+  int read_credit_budget = -1;
   int read_delay_min = 8;
   int read_delay_max = 24;
   bit read_reorder = 1'b0;
@@ -158,6 +159,10 @@ module ropc_slice_tb_l2
 
   function automatic int reads_pending();
     return reads.size();
+  endfunction
+
+  function automatic int read_credits_out();
+    return read_requests_out;
   endfunction
 
   function automatic bit torn_writeback();
@@ -288,10 +293,11 @@ module ropc_slice_tb_l2
         read_credit_due.push_back(cycle + longint'(pick(1, 6)));
       end
 
-      if (read_credit_due.size() > 0 && read_credit_due[0] <= cycle) begin
+      if (read_credit_due.size() > 0 && read_credit_budget != 0 && read_credit_due[0] <= cycle) begin
         void'(read_credit_due.pop_front());
         read_requests_out--;
         l2r_credit <= 1'b1;
+        if (read_credit_budget > 0) read_credit_budget--;
       end
 
       // read data, one beat per read-data credit
