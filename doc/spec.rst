@@ -623,10 +623,12 @@ eviction assembly with its mode loaded every cycle leaves every output of
 ``ropc_evict_fill`` unchanged, with the fill engine and the SRAMs cut at their pins,
 as long as the bank's first eviction word after a reset has quad 0 and its eviction
 mode then changes only with a quad-0 word, which is the order in which the bank
-sequencer sends them. Both copies start alike, the clock gate is modelled as a latch
-and an AND, and a core reset of one or two cycles is not covered, because the bank
-enters reset two cycles after the eviction path and can still send words after the
-path's reset has ended.
+sequencer sends them. Both copies start alike, and the clock gate is modelled as a
+latch and an AND. The bank keeps both rules against the path's reset after a core
+reset of any length, because it enters reset while the path is still held in it and
+leaves reset in the same cycle (Resets, clocks and modes). This is not proved. The
+slice assertions check it in every bench run, and run ``short_reset`` resets the
+core for one and for two cycles while write-backs and fills are open.
 
 The bank's low data SRAM of deep half 1 with its enable stuck at 1 reads in every idle
 cycle and leaves every output of ``ropc_bank`` unchanged in functional mode. Each data
@@ -726,8 +728,6 @@ What stays open:
   both macros of a half share enable, write enable and address and that at most one
   half is read in a cycle, but none does. The exact enable rule needs the readers'
   flags, which only the RTL has.
-* No bench run is shown to reset the core for one or two cycles in the middle of a
-  write-back, so the case that the assembly proof leaves out stays unchecked.
 * The skid proofs stay joined by the written argument, which concerns the reset state
   of two copies of the design and gives a bench nothing to check.
 
