@@ -108,7 +108,7 @@ changed the plan, and no requirement was eased.
      - The plan keeps 4. The values 2 and 3 stay legal, and the specification
        states their latency and rates.
      - an elaboration and bank run at BLEND_PIXELS = 2 outside CI
-       (``make blend-pixels2``, run R3): latencies 7 or 8 and 13 or 14 cycles,
+       (``make blend-pixels2``, runs R3 and R25): latencies 7 or 8 and 13 or 14 cycles,
        rates 0.5 and 0.125, all data checks pass
    * - DR-10
      - Root, two branch levels, an ICG and a leaf buffer to registers 142 um

@@ -192,8 +192,9 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous and active low, and either may be asserted and
 released at any time without the other. Each passes its own two-flop synchronizer, and every flop
 behind it has a synchronous reset, so each clock must run while its reset is asserted. The
-slice bench applies core resets from 1 to 80 cycles long (runs ``short_reset`` and
-``reset_corners``, R4), and every run passed in R19. At the pins both resets are timed only by a
+slice bench applies core resets from 1 to 80 cycles long, those of one and two cycles in the
+middle of hits, write-backs and fills (runs ``short_reset`` and ``reset_corners``), and every run
+passed in R25. At the pins both resets are timed only by a
 bound of one period of their own clock (R19).
 
 A core reset alone discards the cache without write-back, so the data of a write-back that was

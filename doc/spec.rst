@@ -220,7 +220,7 @@ B, and the whole pipeline holds during the second pass, so it steps every second
 cycle, on a free-running phase. A reduced hit then makes its last write at edge
 e0+7 or e0+8 and an expanded or partial quad at e0+13 or e0+14, by the phase of
 the step at acceptance, over the 7-cycle bound, and the rates fall to 0.5 and
-0.125 quads a cycle. These figures were measured at 2 (R3 in runs/).
+0.125 quads a cycle. These figures were measured at 2 (R25 in runs/).
 
 Miss, eviction and fill
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -882,7 +882,7 @@ change after the freeze brought the top to 32,363 cells with 9,386 registers (R1
 The partition placed at 54.6% utilization in a core of 110.5 x 90.7 um (die 114.8 x 95.0 um), and
 the top at 216 x 432 um, since four partitions of 95.0 um and three channels of 6.5 um take about
 425 um (R1, R2). At ``BLEND_PIXELS = 2`` the bank's latencies are 7 or 8 and 13 or 14 cycles and
-its rates 0.5 and 0.125 quads a cycle (R3).
+its rates 0.5 and 0.125 quads a cycle (R25).
 
 RTL freeze
 ----------
@@ -895,6 +895,11 @@ One change came after the freeze, from a second review of the plan (R14). Flush 
 drop ``ready`` and drain the skid buffers before they act, fills of CLEAR tiles use the color of
 the last Clear that ran, and ``l2w_`` carries the mode of each plane. The partition did not
 change.
+
+Four repairs of the top followed from failing tests (R25). The top's logic leaves a core reset
+together with the banks, STATUS.IDLE waits for the read-request credits, the APB read data are
+kept through a core reset, and an ordering-table entry is freed with its last return. The
+partition did not change.
 
 The partition outline follows from 54% utilization. Placement and repair left 3,936 um2 of
 standard cells, taps included (R6), so 54% of the free core asks for 7,289 um2 beside the SRAMs'

@@ -86,8 +86,9 @@ load, bank 1's eviction mode and a data SRAM's enable stuck at 1. `make mutant-p
 equivalent under stated assumptions, and `make bench-assertions` now asserts those assumptions
 that a bench can see (the data SRAM enable rule, one hitting way, drained sequencer reads and the
 eviction-port rules) on internal signals in every run of both benches, and catches the SRAM
-enable mutant. One hitting way and drained sequencer reads are still not proved, and a core reset
-of one or two cycles during a write-back is not covered (see the specification, Mutant proofs).
+enable mutant. One hitting way and drained sequencer reads are still not proved, and neither is
+that a bank keeps its eviction-port rules after a short core reset, which the assertions check in
+every run (see the specification, Mutant proofs).
 The top's timing audit took about 304 minutes in R20, against 239 in R19, for a reason not found; at
 patience 8 its time-out lies beyond that. In R24 its first walk over the ports took about three
 hours and its second went at the same pace, which puts the whole audit at about six hours and
