@@ -71,7 +71,9 @@ export TNS_END_PERCENT = 100
 # a branch of the same number of buffers to each pin. Buffers at the root would delay the trunk
 # until the pins are reached at the top registers' mean arrival less the partition's insertion
 # delay at SS (196 ps in R10), so that the registers on both sides of a partition pin are clocked
-# together; with 3 spine and 2 branch buffers the trunk needs none (R14).
+# together. The trunk is still later than that aim, so its spine takes two buffers (a 100 um step),
+# and its nets get double width and spacing on M5 to M7 against the coupling of the wires beside
+# them (R25).
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -80,7 +82,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair_top.tcl
 export TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_PAD_CELL = BUFx6f_ASAP7_75t_L
-export TRUNK_STEP = 60
+export TRUNK_STEP = 100
 export TRUNK_BRANCH_STAGES = 2
 export TRUNK_PIN_GAP = 3.0
 export TRUNK_ROOT_RISE = 15

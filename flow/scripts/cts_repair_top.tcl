@@ -110,6 +110,14 @@ while {$target - $arrival > $::env(TRUNK_PAD_STEP) / 2.0 && $pads < $::env(TRUNK
   estimate_parasitics -placement
   set arrival [trunk_pin_arrival $scene]
 }
+# Double width and spacing on the trunk's layers keep its delay off the wiring that runs beside it.
+create_ndr -name TRUNK_NDR -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach net [$block getNets] {
+  if {[string match clk_trunk_* [$net getName]]} {
+    assign_ndr -ndr TRUNK_NDR -net [$net getName]
+  }
+}
+
 utl::info FLW 970 "partition clock pins at [format %.1f $arrival] ps against [format %.1f $target] ps, with $pads pad buffers: [join $::trunk_pins {, }]"
 if {abs($target - $arrival) > $::env(TRUNK_PAD_STEP)} {
   utl::warn FLW 972 "partition clock pins [format %.1f [expr {$arrival - $target}]] ps off the aim"
