@@ -287,6 +287,17 @@ committed says so.
      - 0
      - top 4,109 hold cells, 7,014.2 um2 of standard cells (R20 7,133.7); IR 1.72%; 171.44 mW (summed)
      - `r24_release_1_1.rst`_
+   * - R25
+     - both
+     - RTL ``aa1c8db``, layout ``af54cf7``
+     - four RTL repairs of the top with their tests; layout A (skew 110.5 ps, own check failed) and layout B (trunk changed); sign-off of both levels in separate steps
+     - bank +13.3, top +5.7
+     - 0
+     - bank +7.0, top +3.1
+     - 0 overflow
+     - 0
+     - top 4,348 hold cells, 6,984.5 um2 of standard cells; skew 89.4 ps (layout A 110.5); IR 1.72%; 171.51 mW
+     - `r25_rtl_repairs.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -312,3 +323,4 @@ committed says so.
 .. _r22_hold_cells_baseline.rst: r22_hold_cells_baseline.rst
 .. _r23_hold_cells_fix.rst: r23_hold_cells_fix.rst
 .. _r24_release_1_1.rst: r24_release_1_1.rst
+.. _r25_rtl_repairs.rst: r25_rtl_repairs.rst

@@ -20,18 +20,20 @@ ropc_bank,wire_length_um,192067
 ropc_slice,bench_cycles,2725
 ropc_slice,bench_quads_per_cycle,4
 ropc_slice,bench_starve_quads_after,51
+ropc_slice,bench_tile_rate_quads_per_cycle,4
+ropc_slice,bench_tile_rate_sweep_quads_per_cycle,4
 ropc_slice,bench_workload_end_ns,2128
 ropc_slice,bench_workload_start_ns,1128
-ropc_slice,cell_area_um2,7133.67
+ropc_slice,cell_area_um2,6984.51
 ropc_slice,core_area_um2,90531.3
 ropc_slice,die_area_um2,93312
 ropc_slice,excepted_endpoints,336
 ropc_slice,exceptions,18
-ropc_slice,hold_slack_ns,0.00874
+ropc_slice,hold_slack_ns,0.003059
 ropc_slice,max_delays_ns,11
 ropc_slice,period_ns,1
-ropc_slice,power_mw,171.454
-ropc_slice,setup_slack_ns,0.032011
-ropc_slice,synth_cells,32355
-ropc_slice,timed_endpoints,43440
-ropc_slice,wire_length_um,669535
+ropc_slice,power_mw,171.506
+ropc_slice,setup_slack_ns,0.00567
+ropc_slice,synth_cells,32490
+ropc_slice,timed_endpoints,43450
+ropc_slice,wire_length_um,664000
