@@ -8,14 +8,75 @@ with that edge toward its L2 slice. Ports and registers are described in the Son
 interface document, and the behaviour in the Songlark-ROPC specification.
 
 Every figure below names the run that made it, and the table of runs (Runs) gives its commit.
-The notes describe release 1.0, whose two levels are signed off: ``make signoff`` in one go ended
-in SIGNOFF PASS on the partition and then on the top (R20). The top on main differs from it in
-its hold delay cells (4,109 in place of 5,837) and in the order of the flops along each of its
-scan chains, whose lengths and ends are unchanged (R23). It is not yet signed off as a whole:
-its release run (R24) passed the partition and every check of the top that ended, and stopped in
-the top's timing audit. These notes take its figures once a release run of 1.1 ends in SIGNOFF
-PASS. Release 1.0's layout is the same in R14 to R20, so figures of R19 hold for it too. The SRAM views are typical-only, so every timing, power and IR figure
-that rests on them is an estimate.
+Release 1.0 is signed off on both levels: ``make signoff`` in one go ended in SIGNOFF PASS on the
+partition and then on the top (R20), and its layout is the same in R14 to R20, so figures of R19
+hold for it too. Main is signed off on both levels as well (R25), on a layout of its own. Its
+ports, outline, supplies and the ends and lengths of its scan chains are those of 1.0, and the
+pin placer may have moved pins within their sides (the LEF is the reference). It differs in four
+corner cases of behaviour, which the interface document describes (a short core reset, IDLE, the
+APB answer under a core reset and the rate over many tiles), in its hold delay cells and scan
+order (R22 to R24), and in the partition clock trunk (R25). The figures of main that were
+measured again are in the table under Main's layout below. Every other figure below is 1.0's. The SRAM views are typical-only, so every timing, power and IR figure that rests on
+them is an estimate.
+
+Main's layout
+-------------
+
+.. list-table:: Figures of main that differ from release 1.0
+   :header-rows: 1
+
+   * - figure
+     - main
+     - 1.0
+     - run (main)
+   * - ``clk`` at the top's own registers, mean, SS and FF
+     - 351.3 and 214.9 ps
+     - 370.0 and 225.8 ps
+     - R25
+   * - ``clk`` at every register of the slice, late side of the derate, SS
+     - 366.7 to 456.1 ps
+     - 384.5 to 463.4 ps
+     - R25 own checks (slice clock)
+   * - ``clk`` at the partition clock pins, SS
+     - 219.8 ps (``u_bank2``) to 256.7 ps (``u_bank3``)
+     - 242.5 to 264.1 ps
+     - R25 own checks (slice clock)
+   * - ``clk`` skew across the slice, SS
+     - 89.4 ps (limit 100 ps)
+     - 79.0 ps
+     - R25 own checks (slice clock)
+   * - ``clk`` port registers about their mean, SS, TT and FF
+     - 14.2, 10.8 and 9.3 ps
+     - 10.1, 9.7 and 9.9 ps
+     - R25
+   * - setup at SS, top and flat across levels
+     - +5.7 and +5.7 ps
+     - +32.0 and +13.4 ps
+     - R25, R25 own checks
+   * - hold at FF, top and flat across levels
+     - +3.1 and +3.2 ps
+     - +8.7 and +8.7 ps
+     - R25, R25 own checks
+   * - hold delay cells at the top
+     - 4,348
+     - 5,837
+     - R25
+   * - standard-cell area of the top, taps, fill and decaps apart
+     - 6,984.5 um2
+     - 7,133.7 um2
+     - R25
+   * - power of the slice on the workload, TT
+     - 171.51 mW
+     - 171.45 mW
+     - R25
+   * - static IR drop at the top, VDD and VSS
+     - 1.72% and 1.25%
+     - 1.72% and 1.25%
+     - R25
+
+The partition's layout and figures are 1.0's (R25 signed it off again, byte for byte the same).
+The hand-off views of main have not been built and read back; the standalone constraints and
+their latencies below are 1.0's.
 
 Outline and pins
 ----------------
