@@ -75,8 +75,8 @@ Main's layout
      - R25
 
 The partition's layout and figures are 1.0's (R25 signed it off again, byte for byte the same).
-The hand-off views of main have not been built and read back; the standalone constraints and
-their latencies below are 1.0's.
+Main's hand-off views were built and read back in R25 (``make handoff``, ``make handoff-check``),
+and the latencies of its standalone constraints are in the table under Hand-off views.
 
 Outline and pins
 ----------------
@@ -544,25 +544,33 @@ clock arrival at the register nearest the mean arrival, late for ``-max`` and ea
 register, the commit and the stage. The table gives the arrivals (early and late, with the mean
 over the registers in brackets). Shift mode uses the same registers and arrivals.
 
-.. list-table:: Clock latency assumed by the standalone constraints (R21)
+.. list-table:: Clock latency assumed by the standalone constraints (R21 for 1.0, R25 for main)
    :header-rows: 1
 
    * - level
      - clock
      - SS
      - FF
-   * - ``ropc_bank``
+   * - ``ropc_bank``, 1.0 and main
      - ``clk``
      - 177.4 and 211.6 ps (194.5)
      - 103.9 and 122.1 ps (113.0)
-   * - ``ropc_slice``
+   * - ``ropc_slice``, 1.0
      - ``clk``
      - 337.6 and 396.4 ps (367.0)
      - 206.1 and 239.5 ps (222.8)
-   * - ``ropc_slice``
+   * - ``ropc_slice``, 1.0
      - ``pclk``
      - 105.8 and 128.7 ps (117.2)
      - 66.7 and 76.8 ps (71.8)
+   * - ``ropc_slice``, main
+     - ``clk``
+     - 322.1 and 379.7 ps (350.9)
+     - 197.5 and 229.5 ps (213.5)
+   * - ``ropc_slice``, main
+     - ``pclk``
+     - 114.1 and 133.0 ps (123.5)
+     - 67.3 and 80.1 ps (73.7)
 
 These arrivals come from the flow's SPEF, which is the one in the hand-off. Sign-off extracts its
 own, so its figures differ by a few ps (the slice's mean arrival of ``clk`` at SS is 370.0 ps in

@@ -1,4 +1,4 @@
-R25: four RTL repairs of the top, a new layout and sign-off of both levels
+R25: four RTL repairs of the top, two layouts and sign-off of both levels
 =========================================================================
 
 Four faults of the top's RTL were repaired, each with a bench run or assertion that fails before
@@ -135,6 +135,9 @@ been started, with ``build/`` under /var/cache, in UTC on 2026-12-22.
    * - own checks on layout B (all), ``make own-checks``
      - 04:18
      - 04:30
+   * - hand-off views of layout B, ``make -j3 handoff`` and ``make -j4 handoff-check``
+     - 04:31
+     - 04:40
 
 The partition's DEF has the MD5 ``6f73583764f7...`` in both builds, that of R14 to R24, so the
 partition's sign-off run in the first build serves both runs of the top there; its folder was
@@ -246,6 +249,13 @@ The own checks on layout B (``make own-checks``, 04:18 to 04:30), every one PASS
      - PASS, PASS, PASS
      - 
 
+``make handoff`` rebuilt the routed ECO on the way (MD5 ``83d504a7a850...`` again) and wrote the
+views; ``make handoff-check`` read them back with no failure: pin names, directions, layers and
+shapes agree in LEF, Liberty, GDS and netlist at both levels (1,964 ports at the top), and the 16
+timing runs of the standalone and project constraints pass (func SS setup +5.35 ps, hold at FF
++9.20 ps standalone). The standalone constraints assume ``clk`` at 322.1 to 379.7 ps at SS (mean
+350.9) and 197.5 to 229.5 ps at FF at the top.
+
 Layout A's timing audit (modes func and shift side by side) walked its ports from 01:13 to
 03:14, about two hours, and layout B's from 03:26 to 04:08, 42 minutes, where R24's had not ended after
 five and a half hours. What sets its pace was not found.
@@ -346,7 +356,7 @@ What is open
 * The aim of at most 1,000 hold delay cells at the top, missed at 4,348 (R23 gives what limits
   it).
 * No release run: both levels were signed off in separate steps on one build, not by one
-  ``make signoff`` on a clean clone, and main's hand-off views have not been read back.
+  ``make signoff`` on a clean clone.
 * That a bank keeps its eviction-port rules after a short core reset is asserted on bench traffic
   and not proved.
 * The 100-cycle bound of ``pulse_reset`` on a Flush of the empty slice rests on a bank checking one

@@ -79,7 +79,7 @@ Figures that rest on the SRAMs rest on typical-only views and are estimates.
   spread run of `full_table` (slice bench, R25).
 - Handed over: `make handoff` builds GDS, netlists, SPEF, LEF and Liberty of both levels (the
   slice's own abstract included), standalone constraints by level, mode and corner, and the scan
-  description. R21 read every view of release 1.0 back; main's views have not been read back.
+  description. R21 read every view of release 1.0 back, and R25 those of main.
 
 Open items. The top carries 4,348 hold delay cells (R25) against an aim of at most 1,000: an
 input's hold check at FF needs about 34 ps where the port buffer gives 11, and clocking the input
