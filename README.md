@@ -95,8 +95,8 @@ rule, one hitting way, drained sequencer reads and the eviction-port rules) on i
 every run of both benches, and catches the SRAM enable mutant. One hitting way and drained
 sequencer reads are still not proved, and neither is that a bank keeps its eviction-port rules
 after a short core reset, which the assertions check in every run (see the specification, Mutant
-proofs). The top's timing audit has taken from about two hours (R25) to about six (R24) on
-machines of this kind, for a reason not found.
+proofs). The top's timing audit has taken from 42 minutes (R25, layout B) to about six hours
+(R24) on machines of this kind, for a reason not found.
 
 ## Releases
 
