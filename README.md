@@ -17,9 +17,10 @@ wide (ImageMagick, `convert -resize 300x`). It shows the top of R25 (layout B), 
 
 ## Status
 
-Main is **signed off** on both levels by run R25, on its own layout (not a release; the table of
-releases is below). Release 1.0 (`0e19cdf`) was signed off by R20 and is unchanged. Main differs
-from 1.0 in three ways:
+Main is **not signed off**: it has not had the one `make signoff` from a clean checkout that
+signs a design off (SIGNOFF PASS at both levels and every own check passing). Release
+1.0 (`0e19cdf`) was signed off by R20 and is unchanged (the table of releases is below). Main
+differs from 1.0 in three ways:
 
 - Four repairs of the top's RTL, each with a bench run or assertion that fails before it (R25).
   The top's logic leaves a core reset together with the banks, so a reset of one or two cycles no
@@ -71,7 +72,8 @@ Figures that rest on the SRAMs rest on typical-only views and are estimates.
 ### Exit criteria
 
 - Sign-off passes on the partition and the top: SIGNOFF PASS on both levels in R20 (`make
-  signoff` in one go, release 1.0) and in R25 (main, in separate steps on one build).
+  signoff` in one go, release 1.0). Not met by main: R25 passed both levels in separate steps on
+  one build, which is not the one `make signoff` from a clean checkout that this asks for.
 - Hit latency is measured at 7 cycles or less (4 and 7, bank bench), and the withdrawn shape
   appears nowhere (the kit set-up removes it and stops on a platform that names it, `make
   kit-bad`): R25 and every CI run.
@@ -108,8 +110,8 @@ The layout of `0e19cdf` is that of `c1389ac`, on which R20 ran, because the comm
 add bench assertions, the hand-off writers and readers and documents, and change no file that
 builds the layout. A later release adds its own row with the run that signed it off. Main has
 no row: its release run of the hold-cell work (R24) stopped in the top's timing audit, and main
-as it stands, with the RTL repairs, was signed off by R25 in separate steps on one build, not by
-a release run.
+as it stands, with the RTL repairs, passed the sign-off command in R25 in separate steps on one
+build, not in one `make signoff` from a clean checkout.
 
 To rebuild release 1.0, check out `0e19cdf` in a clean clone and run `make signoff`. The
 hand-off views then come from `make handoff`.
