@@ -10,9 +10,9 @@ interface document, and the behaviour in the Songlark-ROPC specification.
 Every figure below names the run that made it, and the table of runs (Runs) gives its commit.
 Release 1.0 is signed off on both levels: ``make signoff`` in one go ended in SIGNOFF PASS on the
 partition and then on the top (R20), and its layout is the same in R14 to R20, so figures of R19
-hold for it too. Main is not signed off: it passed the sign-off command on both
-levels in separate steps on one build of a layout of its own (R25), and has not had one ``make
-signoff`` from a clean checkout. Its
+hold for it too. Main is signed off on both levels as well, on a layout of its own:
+one ``make signoff`` on a clean clone of ``4f57c98`` passed (R26), and built the layout of R25
+byte for byte with the same figures, so R25's figures hold for it. Its
 ports, outline, supplies and the ends and lengths of its scan chains are those of 1.0, and the
 pin placer may have moved pins within their sides (the LEF is the reference). It differs in four
 corner cases of behaviour, which the interface document describes (a short core reset, IDLE, the
@@ -76,7 +76,7 @@ Main's layout
      - 1.72% and 1.25%
      - R25
 
-The partition's layout and figures are 1.0's (R25 passed it again, byte for byte the same).
+The partition's layout and figures are 1.0's (R25 and R26 passed it again, byte for byte the same).
 Main's hand-off views were built and read back in R25 (``make handoff``, ``make handoff-check``),
 and the latencies of its standalone constraints are in the table under Hand-off views.
 

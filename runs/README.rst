@@ -298,6 +298,17 @@ committed says so.
      - 0
      - top 4,348 hold cells, 6,984.5 um2 of standard cells; skew 89.4 ps (layout A 110.5); IR 1.72%; 171.51 mW
      - `r25_rtl_repairs.rst`_
+   * - R26
+     - both
+     - ``4f57c98`` (layout files as ``af54cf7``)
+     - ``make signoff`` on a clean clone of main: bank SIGNOFF PASS (29), top SIGNOFF PASS (30, record against R25 passed), every own check PASS, 60 minutes
+     - bank +13.3, top +5.7
+     - 0
+     - bank +7.0, top +3.1
+     - 0 overflow
+     - 0
+     - layout byte for byte R25's layout B; every figure equal to R25's
+     - `r26_main_signoff.rst`_
 
 .. _r1_bank_placement.rst: r1_bank_placement.rst
 .. _r2_top_placement.rst: r2_top_placement.rst
@@ -324,3 +335,4 @@ committed says so.
 .. _r23_hold_cells_fix.rst: r23_hold_cells_fix.rst
 .. _r24_release_1_1.rst: r24_release_1_1.rst
 .. _r25_rtl_repairs.rst: r25_rtl_repairs.rst
+.. _r26_main_signoff.rst: r26_main_signoff.rst

@@ -17,10 +17,11 @@ wide (ImageMagick, `convert -resize 300x`). It shows the top of R25 (layout B), 
 
 ## Status
 
-Main is **not signed off**: it has not had the one `make signoff` from a clean checkout that
-signs a design off (SIGNOFF PASS at both levels and every own check passing). Release
-1.0 (`0e19cdf`) was signed off by R20 and is unchanged (the table of releases is below). Main
-differs from 1.0 in three ways:
+Main is **signed off** on both levels by run R26: one `make signoff` on a clean clone of `4f57c98`
+built every level from RTL to GDS, gave SIGNOFF PASS on the partition and the top, and every own
+check passed. The commits after `4f57c98` change documents and run records only. Main is not a
+release (the table of releases is below). Release 1.0 (`0e19cdf`) was signed off by R20 and is
+unchanged. Main differs from 1.0 in three ways:
 
 - Four repairs of the top's RTL, each with a bench run or assertion that fails before it (R25).
   The top's logic leaves a core reset together with the banks, so a reset of one or two cycles no
@@ -35,14 +36,16 @@ differs from 1.0 in three ways:
 - The partition clock trunk has two spine buffers and double width and spacing on its nets
   (R25), which brought the skew across the slice from 110.5 ps to 89.4 ps after the RTL repairs.
 
-R25 ran the sign-off command on the partition and on the top, then the own checks, on one build
-of `af54cf7` from RTL, in separate steps rather than one `make signoff` from a clean clone:
+R26 (`make signoff`, 60 minutes):
 
     SIGNOFF PASS ropc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS ropc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ropc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF SUMMARY: PASS after 60 min, both levels and every own check
 
-Every own check passed. The figures below are R25's unless their run says otherwise; the runs
-behind them are in [runs/README.rst](runs/README.rst) with their commits.
+R26 built the same layout as R25 (the routed DEFs of both levels byte for byte the same), and
+each figure that R25 recorded in `runs/signoff.csv` or gave in its own checks came out the same
+(the top's `record` check compares the first kind and passed). The figures below are R25's unless their run says otherwise;
+the runs behind them are in [runs/README.rst](runs/README.rst) with their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -71,9 +74,8 @@ Figures that rest on the SRAMs rest on typical-only views and are estimates.
 
 ### Exit criteria
 
-- Sign-off passes on the partition and the top: SIGNOFF PASS on both levels in R20 (`make
-  signoff` in one go, release 1.0). Not met by main: R25 passed both levels in separate steps on
-  one build, which is not the one `make signoff` from a clean checkout that this asks for.
+- Sign-off passes on the partition and the top: SIGNOFF PASS on both levels in one `make
+  signoff` from a clean clone, with every own check passing: R20 (release 1.0) and R26 (main).
 - Hit latency is measured at 7 cycles or less (4 and 7, bank bench), and the withdrawn shape
   appears nowhere (the kit set-up removes it and stops on a platform that names it, `make
   kit-bad`): R25 and every CI run.
@@ -97,8 +99,8 @@ rule, one hitting way, drained sequencer reads and the eviction-port rules) on i
 every run of both benches, and catches the SRAM enable mutant. One hitting way and drained
 sequencer reads are still not proved, and neither is that a bank keeps its eviction-port rules
 after a short core reset, which the assertions check in every run (see the specification, Mutant
-proofs). The top's timing audit has taken from 42 minutes (R25, layout B) to about six hours
-(R24) on machines of this kind, for a reason not found.
+proofs). The top's timing audit has taken from 32 minutes (R26) to about six hours (R24) on
+machines of this kind, for a reason not found.
 
 ## Releases
 
@@ -110,15 +112,14 @@ The layout of `0e19cdf` is that of `c1389ac`, on which R20 ran, because the comm
 add bench assertions, the hand-off writers and readers and documents, and change no file that
 builds the layout. A later release adds its own row with the run that signed it off. Main has
 no row: its release run of the hold-cell work (R24) stopped in the top's timing audit, and main
-as it stands, with the RTL repairs, passed the sign-off command in R25 in separate steps on one
-build, not in one `make signoff` from a clean checkout.
+as it stands, with the RTL repairs, is signed off by R26 but has not been made a release.
 
 To rebuild release 1.0, check out `0e19cdf` in a clean clone and run `make signoff`. The
 hand-off views then come from `make handoff`.
 
 | command | what it does | time here |
 |---|---|---|
-| `make signoff` | both levels from RTL to GDS, the sign-off command on the partition and then the top, then the own checks | 390 minutes in R20 (19 of flow, 19 of the partition's sign-off, 314 of the top's, 48 of own checks); in R25, run step by step, the flow from RTL took 5 minutes, the partition's sign-off 14, the top's 46 (layout B) and the own checks 12 |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on the partition and then the top, then the own checks | 60 minutes in R26 on main (3.5 of flow, 12 of the partition's sign-off, 35 of the top's, 10 of own checks); 390 minutes in R20 on release 1.0 (19 of flow, 19 of the partition's sign-off, 314 of the top's, 48 of own checks) |
 | `make handoff` | the views in `build/handoff/` (table in the integration notes, Hand-off views) | 10 minutes with `-j 3` (R21) |
 | `make handoff-check` | the views read back in the timer and KLayout | 7 minutes with `-j 4` (R21) |
 
@@ -126,7 +127,8 @@ R20 did not have the machine to itself. Editing, short bench simulations on two 
 hand-off sessions of R21 ran beside it, and from 03:32 so did CI trials of later commits. R24 had the machine to itself for its first 3 h 45 min, and
 its flow took 11 minutes and the partition's sign-off 17, but the top's audit went no faster
 than in R20 (about three hours for its first walk over the ports). In R25 the top's audit took
-two hours on layout A and 42 minutes on layout B, with CI trials and other runs beside both.
+two hours on layout A and 42 minutes on layout B, with CI trials and other runs beside both, and
+in R26 32 minutes on layout B with the machine to itself.
 
 The hand-off of R21 was built at `707ed46`, and the commits from there to `0e19cdf` change
 documents only. Not run for 1.0: any capture-mode or at-speed test, which the specification does
